@@ -1,0 +1,125 @@
+=============
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, twice, by working concrete
+cases through it. Each finding below held against the plan as it then stood and changed it. The
+last column names the testbench run (``tb/README.rst``), model test (``model/``) or layout run
+(``runs/``) that covers it. Findings 11 to 16 come from the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Back-to-back frames of two octaves: the last tile of frame F is read out after the
+       configuration changed for F+1, so it is filtered, thresholded and tiled with F+1's
+       settings and its bottom band is lost.
+     - high
+     - A commit bit travels with the frame-start slot through the lanes and the queue. Every
+       unit, and every stage of a pipelined unit, loads its own copy when the bit passes it.
+     - bench ``test=config``
+   * - 2
+     - Queue entries carry no tile identity, so an empty tile between two populated ones shifts
+       the next tile's coordinates, and a band waits forever behind an empty last tile.
+     - high
+     - Every tile writes a start-of-tile and an end-of-tile entry with its position and flags,
+       empty or not. The band store empties at a frame's first tile.
+     - bench ``test=empty_tiles``
+   * - 3
+     - The compactor had no buffer that the issue credit could count on, so either candidates
+       overflowed or every tile ran at a third of the rate.
+     - high
+     - A 120-entry register FIFO in the compactor, and a credit taken against it alone.
+     - bench ``test=dense`` (no loss), ``test=workload`` (2,048 cycles a tile)
+   * - 4
+     - SRAM input hold at the slow corner (about 1 ns) against a clock-to-Q of 0.37 ns would
+       take 600 padded pins, over 2% of the cells once the delay cells are banned.
+     - high
+     - All 14 macros are clocked from an early branch of the tree, about 0.8 ns ahead.
+     - routed timing at slow and fast, hold-buffer share script (pending, see ``runs/``)
+   * - 5
+     - Lane logic packed into the west of the centre band at about 80% density.
+     - high
+     - The row gaps move to the east ends of rows N2 and S2, and the DoG and detector logic sits
+       under them.
+     - density map and layout picture of the first placement (``runs/``)
+   * - 6
+     - A frame with no keypoints never ends, so the next frame's records are counted into it.
+     - medium
+     - Every frame ends with an end-of-frame record, sent on its last end-of-tile entry.
+     - bench ``test=dark``
+   * - 7
+     - A reset of one side during a commit or snapshot mixes old and default values in the
+       active configuration.
+     - medium
+     - Shadow and snapshot data have no reset, only handshake flags do, and the core's active
+       copies all return to the reset values together.
+     - bench ``test=resets_clk``, ``test=resets_apb``
+   * - 8
+     - The 512-word SRAM read budget was miscomputed (0.70 and 0.54 ns instead of 0.85 and
+       0.70 ns).
+     - medium
+     - Budget corrected in the plan, with the early macro clock.
+     - placed and routed timing of the tile buffer and band store reads (``runs/``)
+   * - 9
+     - The north macro row ended 17 um from the keep-out, and the rows fix the width.
+     - medium
+     - Gaps at the east ends of the rows. The rows set the width and the first synthesis sets
+       the height.
+     - floorplan check script in CI
+   * - 10
+     - ``cells = 200000`` would let a 300,000-cell synthesis pass the size check.
+     - medium
+     - No change to the limit, which is a ceiling. ``LANES`` is chosen at the first synthesis
+       as the value nearest 100,000 logic cells.
+     - first synthesis record in ``runs/``
+   * - 11
+     - The merger needs a tile's position and last-row flag before its candidates, but they came
+       only in the end-of-tile entry behind them, and a dense tile can hold more candidates than
+       the queue.
+     - high
+     - A start-of-tile entry with the position and flags precedes the candidates. The credit
+       reserves one FIFO entry each for the start and end entries.
+     - bench ``test=basic``, ``test=empty_tiles``, model tests
+   * - 12
+     - Nothing told the block a tile's octave or the octave's size, so a camera image of six
+       octaves was tiled as one size.
+     - high
+     - ``pix_tuser`` marks each octave's first beat. The scheduler counts octaves, derives each
+       size from the base size, and carries the octave in the tile entry. Commits are taken only
+       at octave 0.
+     - bench ``test=octaves``, model octave-size test
+   * - 13
+     - A commit arriving between the scheduler's and the merger's frame starts was loaded by the
+       merger but never by the filters, and reported complete.
+     - high
+     - The scheduler alone decides at a frame start whether the frame takes the commit, and the
+       decision travels as the commit bit. Units load only on it.
+     - bench ``test=config`` (commit while the queue holds the previous frame)
+   * - 14
+     - ``presetn`` during a commit that the scheduler had taken cleared both handshake flags, so
+       software could rewrite the shadow before the merger loaded it.
+     - medium
+     - The core keeps a busy level from take to the merger's load. It crosses into ``pclk``
+       through synchronizers that reset to busy, and blocks shadow writes and commits.
+     - bench ``test=resets_apb``
+   * - 15
+     - With the band store empty, a tile's own new band entry became the band head and was
+       merged as if it came from the tile above, giving a false keypoint 48 rows too high.
+     - medium
+     - Band entries carry the parity of the tile row that wrote them, and only entries of the
+       row above are merged.
+     - bench ``test=band_sparse``, model test
+   * - 16
+     - With four candidates reserved per slot, a 120-entry FIFO at depth 30 stalls issue on
+       every occupied entry, so an empty tile takes 2,049 cycles.
+     - medium
+     - Strict extremum tests allow at most two candidates per slot, so a slot reserves two,
+       plus one per tile entry.
+     - bench ``test=workload``

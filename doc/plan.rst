@@ -1,0 +1,510 @@
+=======================
+Ernakulam-KPD: the plan
+=======================
+
+Ernakulam-KPD finds difference-of-Gaussian keypoints in a luma image that arrives as
+overlapping 64x64 tiles, and sends one 64-bit record for each keypoint. It is one flat block,
+``kpd``, in IHP SG13G2. The core runs on ``clk`` at 127.5 MHz (7.843 ns) and the registers on
+``pclk`` at 40 MHz. The parameter ``LANES`` (1 or 2, built at 2) sets the number of pixel
+lanes. This document is the specification: the RTL, the reference model in ``model/`` and the
+testbench in ``tb/`` follow it, and ``doc/interface.rst`` gives the ports and registers.
+
+Data flow
+=========
+
+Pixels enter on the west edge, two per beat. The ingress packs four beats into a 64-bit word
+and writes it into one of two tile buffers, while the tile scheduler reads the other buffer out
+in raster order, one pixel pair per cycle. Column ``x`` of a tile goes to lane ``x mod LANES``.
+Each lane keeps the last eight rows of its columns, forms the nine-pixel column of every new
+pixel and runs five vertical filters on it. The horizontal filters need the vertical results of
+the neighbouring columns, so the lanes exchange them every cycle. Adjacent Gaussians are
+subtracted into four DoG layers, and the detector tests every pixel of layers 1 and 2 against
+its 26 neighbours and two thresholds. The compactor puts the survivors into the candidate queue
+in raster order, between a start-of-tile and an end-of-tile entry. The merger turns queue
+entries into keypoint records, keeps the bottom band of each tile in the band store for the
+tile below, drops the duplicates found there, and ends every frame with an end-of-frame record.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 22 8 52
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - Ingress
+     - ``kpd_pix_ingress``
+     - clk
+     - skid buffer, beat packing into words, word FIFO, framing checks
+   * - Tile scheduler
+     - ``kpd_tile_sched``
+     - clk
+     - two tile buffers, ping-pong control, geometry and octave count, credit, issue
+   * - Lane (``LANES`` copies)
+     - ``kpd_lane``
+     - clk
+     - ``kpd_row_hist``, five ``kpd_vfilt``, five ``kpd_hfilt``, ``kpd_dog`` with the DoG
+       history, ``kpd_detect``
+   * - Compactor
+     - ``kpd_compact``
+     - clk
+     - 120-entry register FIFO, tile entries, credit return
+   * - Candidate queue
+     - ``kpd_cand_queue``
+     - clk
+     - FIFO on one 256x32 two-port macro, head prefetch
+   * - Merger
+     - ``kpd_merge``
+     - clk
+     - band store on the 512x32 two-port macro, one-cycle merge, record format
+   * - Egress
+     - ``kpd_kp_egress``
+     - clk
+     - skid buffer, frame and keypoint counters
+   * - Registers
+     - ``kpd_apb_regs``
+     - pclk
+     - APB slave, shadow configuration, snapshot registers, interrupt
+   * - Configuration crossing
+     - ``kpd_cfg_cdc``
+     - both
+     - commit and snapshot handshakes, staging copy of the configuration
+   * - Wrappers
+     - ``kpd_sram_sp512x64``, ``kpd_sram_dp256x32``, ``kpd_sram_dp512x32``,
+       ``kpd_clock_gate``, ``kpd_sync``, ``kpd_reset_sync``
+     -
+     - kit macros and cells
+
+Frames, octaves and tiles
+=========================
+
+A *frame* is one octave of one camera image. ``pix_tuser`` marks its first beat. A camera image
+is sent as ``OCTAVES`` frames in a row, octave 0 (full size) first. The scheduler counts the
+octave itself: the first frame after ``rst_n`` is octave 0, and the octave steps by one after the
+last tile of every frame and returns to 0 after octave ``OCTAVES - 1``. An ``OCTAVES`` value of 0
+is taken as 1.
+
+Octave ``o`` of an image whose base size is ``WIDTH`` x ``HEIGHT`` pixels is
+``W = WIDTH >> o`` pixels wide and ``H = HEIGHT >> o`` high. Software must keep ``W`` and ``H`` at
+16 or more in every octave it configures.
+
+A tile is a 48x48 core with an 8-pixel halo on every side. Tile ``(tx, ty)`` holds frame columns
+``48 tx`` to ``48 tx + 63`` and rows ``48 ty`` to ``48 ty + 63``, so local ``(lx, ly)`` is frame
+``(48 tx + lx, 48 ty + ly)``. Tiles arrive in raster order. Tile ``tx`` is the last of its row when
+``48 tx + 64 >= W``, and tile row ``ty`` is the last row when ``48 ty + 64 >= H``. The ISP sends
+whole tiles, padding beyond the frame as it likes. For the camera's 2,048 x 1,536 base image and
+six octaves this gives 43 x 32, 21 x 16, 11 x 8, 5 x 4, 3 x 2 and 1 x 1 tiles, 1,827 in all.
+
+A beat carries two pixels: ``pix_tdata[7:0]`` is the even column and ``pix_tdata[15:8]`` the odd
+one. Beat ``b`` of a tile (0 to 2,047) holds row ``b / 32`` and columns ``2 (b mod 32)`` and
+``2 (b mod 32) + 1``. ``pix_tlast`` marks beat 2,047 of every tile.
+
+Framing is by count. The ingress counts beats and the scheduler counts tiles, and neither ever
+re-aligns to the sideband bits. A beat whose ``pix_tlast`` differs from the count sets the sticky
+flag ``TILE_ERR``, and a beat whose ``pix_tuser`` differs from "first beat of a frame" sets
+``FRAME_ERR``. The beats are used as counted in both cases. Software recovers from a framing
+fault with ``rst_n``.
+
+Ownership
+---------
+
+With nine-tap kernels a Gaussian is valid from local coordinate 4 to 59, and the 3x3x3 test
+from 5 to 58, so the detector tests local rows and columns 5 to 58 of every tile. Neighbouring
+tiles overlap by 16 pixels, and the merger makes each keypoint belong to exactly one tile.
+
+* Columns: a tile reports local columns 8 to 55, widened to 5 when ``tx = 0`` and to 58 when
+  the tile is the last of its row.
+* Frame edge: a candidate is dropped when its frame ``x > W - 6`` or frame ``y > H - 6``,
+  because the pixels beyond the frame are padding.
+* Rows: a tile reports local rows 5 to 58. Rows 53 to 58 (the *bottom band*) are rows 5 to 10
+  of the tile below. Unless the tile is in the last row, its bottom band goes to the band store
+  instead of the output, and the tile below merges it with its own rows 5 to 10, dropping each
+  band entry whose frame ``x``, ``y`` and layer equal a candidate's. Both tiles see the same
+  pixels there, so in normal operation every band entry finds its duplicate. The band store
+  keeps the order and the result free of any assumption about the ISP's padding.
+
+Throughput
+----------
+
+A tile is 4,096 pixels, so two lanes take 2,048 cycles and one lane 4,096. The base image needs
+1,827 tiles, or 3.74 million cycles, which is 112 million of the 127.5 million cycles in a second
+at 30 images/s. That leaves 13.6%, so in steady state the pipeline adds no bubble at a tile or
+frame boundary: with a continuous input, ``pix_tready`` stays high and a tile is accepted every
+2,048 cycles. The testbench measures this as ``FIGURE tile_cycles`` (cycles per tile over the
+sustained workload) and the locked goal bounds ``tile_cycles x LANES`` at 4,096.
+
+Arithmetic
+==========
+
+Every pixel of a frame is filtered and tested with the configuration of its own frame, in every
+pipeline stage.
+
+Kernels
+-------
+
+There are five kernels, ``k = 0`` to 4. Each is symmetric with nine taps and is given by five
+11-bit unsigned coefficients ``c[k][0]`` (centre) to ``c[k][4]`` (outermost pair). Software keeps
+``c[k][0] + 2 (c[k][1] + c[k][2] + c[k][3] + c[k][4]) = 1024``. The hardware does not check this,
+and saturates as below.
+
+Vertical filter
+---------------
+
+For the pixel arriving at local ``(x, y)`` the lane holds ``p[0]`` to ``p[8]``, the pixels of
+column ``x`` in rows ``y - 8`` to ``y``. Its vertical results are centred on row ``y - 4``::
+
+    s[k] = c[k][0] p[4] + c[k][1] (p[3] + p[5]) + c[k][2] (p[2] + p[6])
+         + c[k][3] (p[1] + p[7]) + c[k][4] (p[0] + p[8])
+    v[k] = min(4095, (s[k] + 32) >> 6)
+
+``v`` is 12 bits unsigned, 8.4 fixed point. It is valid when ``y >= 8``.
+
+Horizontal filter
+-----------------
+
+For centre column ``x`` and the vertical results ``v[k]`` of columns ``x - 4`` to ``x + 4``
+(``u[0]`` to ``u[8]``, same row)::
+
+    t[k] = c[k][0] u[4] + c[k][1] (u[3] + u[5]) + c[k][2] (u[2] + u[6])
+         + c[k][3] (u[1] + u[7]) + c[k][4] (u[0] + u[8])
+    g[k] = min(4095, (t[k] + 512) >> 10)
+
+``g[k]`` at local ``(x, y)`` is valid for ``x`` and ``y`` from 4 to 59.
+
+DoG layers
+----------
+
+``d[i] = sat12(g[i + 1] - g[i])`` for ``i = 0`` to 3, where ``sat12`` clamps to -2,048 .. 2,047.
+
+Detector
+--------
+
+For each local position ``(x, y)`` with ``x`` and ``y`` from 5 to 58 and each layer ``L`` in {1, 2},
+let ``d = d[L](x, y)``. The position is a candidate when all three tests hold.
+
+* Extremum: ``d`` is strictly greater than all 26 neighbours in layers ``L - 1``, ``L`` and
+  ``L + 1`` at ``x - 1 .. x + 1``, ``y - 1 .. y + 1`` (a maximum, polarity 1), or strictly less
+  than all of them (a minimum, polarity 0). Equal values never pass.
+* Contrast: ``|d| > CONTRAST``.
+* Edge ratio, with the second differences of layer ``L``::
+
+      A = d(x+1, y) + d(x-1, y) - 2 d
+      B = d(x, y+1) + d(x, y-1) - 2 d
+      C = d(x+1, y+1) - d(x+1, y-1) - d(x-1, y+1) + d(x-1, y-1)
+      det16 = 16 A B - C C
+      pass when det16 > 0 and 256 (A + B)^2 < EDGE_LIMIT x det16
+
+  ``EDGE_LIMIT`` is ``(r + 1)^2 / r`` in 8.4 fixed point; the reset value 194 is ``r = 10``.
+  The products are exact (``A`` and ``B`` need 15 bits, ``det16`` 33 bits and the right side
+  45 bits, all signed).
+
+The four positions tested in one cycle with two lanes (two columns, two layers) are mutual
+neighbours, and so are the two layers at one position with one lane. With strict comparisons at
+most one of them is a maximum and one a minimum, so one issue slot yields at most two
+candidates.
+
+Pipeline and flow control
+=========================
+
+Issue and lanes
+---------------
+
+The scheduler issues one *slot* per cycle: a pixel pair (``x`` even, ``x + 1``) with two lanes,
+one pixel with one lane. A slot carries a valid bit, the start-of-tile and end-of-tile markers,
+the frame-start marker and the commit bit (below). The lane pipeline never stalls. It carries
+these bits alongside the data, every stage has a fixed latency, and a slot reaches the
+compactor exactly ``D`` cycles after its issue, where ``D`` is the issue-to-compactor depth.
+For a slot holding pixel ``(x, y)`` the detector tests position ``(x - 5, y - 5)``, one column
+and one row behind the last Gaussian it needs. The positions that the detector tests when a slot arrives
+are fixed by the pipeline, and the candidates of a tile reach the compactor after that tile's
+start-of-tile slot and no later than its end-of-tile slot.
+
+The row history of a lane holds one 32-bit word per lane column in each of two macros (four rows
+of 8 bits a word). A column's word is read when the column's new pixel arrives and written back
+a fixed number of cycles later, under 32. The next read of that word is a full row later (32
+cycles with two lanes, 64 with one), so a word is never read and written in the same cycle. The
+DoG history (three macros a lane, 96 bits: two rows of four 12-bit layers) works the same way.
+
+Compactor and credit
+--------------------
+
+The compactor receives, per slot, at most two candidates and at most one tile entry, and writes
+them into a register FIFO of 120 entries in this order: a start-of-tile entry, then the
+candidates in raster order (lane 0 before lane 1, layer 1 before layer 2), then an end-of-tile
+entry. It moves one entry a cycle from its FIFO into the candidate queue while the queue has room.
+
+The scheduler keeps a credit count ``C``, 120 after reset. A slot costs
+``k = 2 + sot + eot`` (``sot`` and ``eot`` are its tile markers) and is issued only when
+``C >= k``, which then drops by ``k``. When the slot reaches the compactor and writes ``n``
+entries, ``k - n`` comes back, and each entry that leaves the FIFO returns one more. The returns
+may reach the scheduler some cycles late, which only delays issue, so the FIFO never overflows.
+At full rate ``2 D + 2`` credits are held by slots in flight, so sparse tiles never wait as long
+as the FIFO holds fewer than ``118 - 2 D`` entries. ``D`` must stay at or under 48.
+
+Candidate queue and merger
+--------------------------
+
+The candidate queue is a 256-entry FIFO on a two-port macro. It prefetches its head into
+registers so that the merger can take one entry a cycle. The merger stalls on ``kp_tready``
+through the egress skid buffer, and the queue absorbs the stall. When the queue is full the
+compactor stops moving entries, the credit runs out and the scheduler stops issuing. Dense
+tiles therefore back-pressure the filters, and no candidate is ever lost.
+
+Entry formats
+=============
+
+.. list-table:: Queue entry, candidate (bit 31 = 0)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 31
+     - 0
+   * - 30:25
+     - local x (5 to 58)
+   * - 24:19
+     - local y (5 to 58)
+   * - 18
+     - layer: 0 for DoG layer 1, 1 for layer 2
+   * - 17
+     - polarity: 1 for a maximum, 0 for a minimum
+   * - 16:12
+     - 0
+   * - 11:0
+     - DoG value, two's complement
+
+.. list-table:: Queue entry, tile (bit 31 = 1)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 31
+     - 1
+   * - 30
+     - 0 for start of tile, 1 for end of tile
+   * - 29:23
+     - tile x
+   * - 22:16
+     - tile y
+   * - 15
+     - last tile of its row
+   * - 14
+     - last tile row
+   * - 13
+     - first tile of the frame
+   * - 12
+     - commit: this frame takes the pending configuration
+   * - 11:9
+     - octave
+   * - 8:0
+     - 0
+
+Start-of-tile and end-of-tile entries of one tile carry the same fields.
+
+.. list-table:: Band entry
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 31:30
+     - 0
+   * - 29
+     - tile-row parity: bit 0 of the tile row that wrote the entry
+   * - 28:17
+     - frame x
+   * - 16:14
+     - band row, local row minus 53 (0 to 5)
+   * - 13
+     - layer: 0 for layer 1, 1 for layer 2
+   * - 12
+     - polarity
+   * - 11:0
+     - DoG value
+
+.. list-table:: Keypoint record (``kp_tdata``)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 63
+     - record type: 0 for a keypoint, 1 for end of frame
+   * - 62:60
+     - octave
+   * - 59:48
+     - frame y (0 in an end-of-frame record)
+   * - 47:36
+     - frame x (0 in an end-of-frame record)
+   * - 35:34
+     - layer, 1 or 2 (0 in an end-of-frame record)
+   * - 33
+     - polarity (0 in an end-of-frame record)
+   * - 32:12
+     - 0
+   * - 11:0
+     - DoG value (0 in an end-of-frame record)
+
+``kp_tlast`` is 1 exactly on end-of-frame records.
+
+Merge
+=====
+
+The merger holds the current tile (from its start-of-tile entry) and the heads of the candidate
+queue (``Q``) and the band store (``B``). For the current tile at ``(tx, ty)`` the owned columns
+run from ``lo = 48 tx + (tx = 0 ? 5 : 8)`` to ``hi = 48 tx + (last in row ? 58 : 55)``. A band
+entry *belongs* to the current tile when ``ty > 0``, its parity equals bit 0 of ``ty - 1``, and
+``lo <= x <= hi``. It is *stale* when ``ty > 0``, its parity equals bit 0 of ``ty - 1`` and
+``x < lo``. Band entries of parity ``ty`` bit 0 were written by the current tile row and wait
+for the next one. The keys compared are ``(y, x, layer)``, where a band entry's ``y`` is
+``48 ty + 5 + band row``.
+
+In each cycle the merger takes exactly one of these steps, the first that applies, and only when
+``Q`` is present. A step that emits a record waits while the egress buffer is full.
+
+1. ``Q`` is a start-of-tile entry: load the tile. If it is the first tile of a frame, empty the
+   band store. If its commit bit is set, load the merger's configuration from the staging copy
+   and finish the commit. Pop ``Q``.
+2. ``B`` is stale: pop ``B``.
+3. ``Q`` is a candidate that the tile does not own (column outside ``lo .. hi``) or that lies
+   beyond the frame edge: pop ``Q``.
+4. ``Q`` is an owned candidate and ``B`` belongs with a smaller key: emit ``B``, pop ``B``.
+5. ``Q`` is an owned candidate and ``B`` belongs with an equal key: emit ``Q``, pop both.
+6. ``Q`` is an owned candidate in rows 53 to 58 and the tile is not in the last row: write it
+   to the band store with parity ``ty`` bit 0, pop ``Q``. If the band store is full, the entry
+   is dropped and ``BAND_OVF`` is set. The tile below then reports the keypoint itself.
+7. ``Q`` is an owned candidate: emit it, pop ``Q``.
+8. ``Q`` is an end-of-tile entry and ``B`` belongs: emit ``B``, pop ``B``.
+9. ``Q`` is an end-of-tile entry: if the tile is the last of its frame, emit an end-of-frame
+   record. Pop ``Q``.
+
+The decision is made in one cycle on heads held in registers. The band store is a FIFO in the
+512x32 two-port macro, read ahead into its head register. Its write and read never address the
+same word in one cycle, because the head is read only from words written in earlier cycles.
+
+Configuration
+=============
+
+Software writes shadow registers on ``pclk`` and then asks for a commit. The core applies a
+commit at the start of a frame of octave 0, in every unit at that frame, and each unit changes
+its settings exactly at the frame boundary as it passes.
+
+.. list-table:: Which unit uses which setting
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Settings
+   * - Scheduler
+     - ``WIDTH``, ``HEIGHT``, ``OCTAVES``
+   * - Vertical and horizontal filters
+     - the kernels
+   * - Detector
+     - ``CONTRAST``, ``EDGE_LIMIT``
+   * - Merger
+     - ``WIDTH``, ``HEIGHT``
+
+Commit
+------
+
+1. A write of 1 to ``CTRL.COMMIT`` while ``COMMIT_BUSY`` is 0 sets the request flag in
+   ``pclk``. From then until the commit is done, ``COMMIT_BUSY`` reads 1, and shadow writes and
+   further commits are refused with ``PSLVERR``.
+2. The request crosses into ``clk`` through a two-flop synchronizer. The scheduler alone decides,
+   when it starts a frame of octave 0, whether the synchronized request is set. If so the frame
+   *takes* the commit: the staging copy in ``clk`` loads the shadow registers in that cycle, the
+   scheduler loads its own settings from it, the core's busy level is set, and the slot carries
+   the commit bit.
+3. The commit bit travels with the frame-start slot through the lanes and the compactor into the
+   first start-of-tile entry of the frame. Each unit loads its own copy from the staging copy
+   when the bit reaches it, stage by stage in pipelined units.
+4. The merger loads at step 1 of the merge. The core then clears its busy level and raises its
+   acknowledge. The acknowledge crosses into ``pclk``, where it clears the request and sets
+   ``COMMIT_DONE`` in ``IRQ_STATUS``. The core drops its acknowledge once it sees the request
+   low.
+
+Frames that start without the request stay on their settings, whatever the state of the
+handshake, so a commit that arrives while frames are in flight is taken by the next octave-0
+frame that the scheduler starts, and by all units at that frame.
+
+The synchronizers that carry the core's acknowledge and busy level into ``pclk`` reset to 1,
+so that after ``presetn`` alone ``COMMIT_BUSY`` stays 1 until the core shows that it is idle.
+
+Snapshot
+--------
+
+Status crosses the other way by a snapshot. A write of 1 to ``CTRL.SNAPSHOT`` while
+``SNAP_BUSY`` is 0 sets the snapshot request. The core copies its frame and keypoint counters
+and its sticky flags into a held snapshot register in one cycle, clears the sticky flags (a flag
+set in that same cycle stays set for the next snapshot), and raises its acknowledge. ``pclk``
+copies the held register into ``SNAP_FRAMES``, ``SNAP_KEYPOINTS`` and ``SNAP_FLAGS`` when it sees
+the acknowledge, clears the request and sets ``SNAP_DONE``. The snapshot registers change only
+at that copy, so a read during a snapshot returns the previous snapshot whole. The acknowledge
+synchronizer in ``pclk`` resets to 1, as for the commit.
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both assert
+asynchronously and release through ``kpd_reset_sync`` on the second edge of their own clock.
+Each must stay asserted for at least 100 ns, which is four ``pclk`` periods and covers the
+longest handshake that a reset must settle: a synchronizer of the other domain still passing
+the old level (two periods of that clock) and the first edge that samples the new one.
+
+``rst_n`` alone
+  Every ``clk`` register with a reset returns to it: pipeline valid bits, tile buffer states,
+  queue and band store pointers, credit, counters and sticky flags, the commit and snapshot
+  handshake levels, and the staging and active configuration copies, which all return to the
+  reset values together. Pixels and records in flight are lost. ``pix_tready`` and
+  ``kp_tvalid`` are 0 from the assertion until two ``clk`` edges after release. The next beat
+  accepted is beat 0 of tile (0, 0) of an octave-0 frame. A commit request still pending in
+  ``pclk`` is taken by the first octave-0 frame after the reset (a commit that was already
+  applied before the reset is then applied again, with the same values). A snapshot request
+  still pending is answered with the counters as they are after the reset.
+
+``presetn`` alone
+  The request flags, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the APB response registers reset. The
+  shadow registers and the snapshot registers have no reset and keep their values. A commit
+  that the core has already taken completes in the core and is not reported. A commit that it
+  has not taken is withdrawn. Shadow writes and commits are refused until the core shows it is
+  idle. ``apb_pready`` is 0 from the assertion until two ``pclk`` edges after release.
+
+Both together
+  Each domain behaves as above. The shadow registers are left as they were, and the active
+  configuration returns to the reset values.
+
+.. list-table:: Reset values of the configuration (active and staging copies)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Value
+   * - ``WIDTH``, ``HEIGHT``
+     - 2,048, 1,536
+   * - ``OCTAVES``
+     - 6
+   * - ``CONTRAST``
+     - 8
+   * - ``EDGE_LIMIT``
+     - 194
+   * - kernel 0 (sigma 1.0)
+     - 408, 248, 55, 5, 0
+   * - kernel 1 (sigma 1.26)
+     - 324, 237, 92, 19, 2
+   * - kernel 2 (sigma 1.59)
+     - 256, 212, 117, 44, 11
+   * - kernel 3 (sigma 2.0)
+     - 210, 184, 127, 68, 28
+   * - kernel 4 (sigma 2.52)
+     - 172, 162, 128, 86, 50
+
+Modes
+=====
+
+In ``func`` both scan inputs are 0. In ``shift`` ``scan_en`` and ``scan_mode`` are 1 and the
+tester drives both clock ports at 20 MHz. ``scan_en`` holds every clock gate open through its
+test enable and forces the memory enables of all macros low, and ``scan_mode`` takes the reset
+synchronizers out of the path of the reset pins. There are no clock multiplexers. The scan ports
+stand in the RTL from the start with ``scan_out`` tied low, and the layout stitches the chains.
