@@ -413,8 +413,8 @@ Commit
    ``pclk``. From then until the commit is done, ``COMMIT_BUSY`` reads 1, and shadow writes and
    further commits are refused with ``PSLVERR``.
 2. The request crosses into ``clk`` through a two-flop synchronizer. The scheduler alone decides,
-   when it starts a frame of octave 0, whether the synchronized request is set. If so the frame
-   *takes* the commit: the staging copy in ``clk`` loads the shadow registers in that cycle, the
+   when it starts a frame of octave 0, whether the synchronized request is set while the core's
+   busy level and acknowledge are both 0. If so the frame *takes* the commit: the staging copy in ``clk`` loads the shadow registers in that cycle, the
    scheduler loads its own settings from it, the core's busy level is set, and the slot carries
    the commit bit.
 3. The commit bit travels with the frame-start slot through the lanes and the compactor into the
