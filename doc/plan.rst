@@ -237,9 +237,39 @@ The scheduler keeps a credit count ``C``, 120 after reset. A slot costs
 ``k = 2 + sot + eot`` (``sot`` and ``eot`` are its tile markers) and is issued only when
 ``C >= k``, which then drops by ``k``. When the slot reaches the compactor and writes ``n``
 entries, ``k - n`` comes back, and each entry that leaves the FIFO returns one more. The returns
-may reach the scheduler some cycles late, which only delays issue, so the FIFO never overflows.
-At full rate ``2 D + 2`` credits are held by slots in flight, so sparse tiles never wait as long
-as the FIFO holds fewer than ``118 - 2 D`` entries. ``D`` must stay at or under 48.
+reach the count ``R - D`` cycles after the compactor, where ``R`` is the round trip from issue
+back into the count. The delay only holds issue back, so the FIFO never overflows. At full rate
+``2 R + 2`` credits are out, so sparse tiles never wait as long as the FIFO holds fewer than
+``118 - 2 R`` entries.
+
+.. list-table:: Pipeline depths (``LANES`` = 1 or 2)
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Path
+     - Cycles
+     - Note
+   * - issue decision to the lane inputs
+     - 1
+     - registered at the lane
+   * - lane, slot in to result out
+     - 21
+     - row history 4, vertical filters 3, exchange 2, horizontal filters 4, DoG 1, exchange 2,
+       detector 5
+   * - lane result to the compactor input
+     - 1
+     -
+   * - ``D``, issue to compactor
+     - 23
+     -
+   * - ``R``, issue to the credit back in the count
+     - 27
+     - two registers on the way back across the die
+
+With ``R`` = 27 the FIFO may hold up to 63 entries before a sparse tile waits, and one tile
+contributes at most two entries a slot. The tile fields of a start-of-tile entry reach the
+compactor through a side FIFO, and they may be formed some cycles after the tile's first slot,
+because a commit taken at that slot changes the geometry they depend on.
 
 Candidate queue and merger
 --------------------------
