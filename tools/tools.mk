@@ -1,0 +1,14 @@
+# Tools of the implementation flow and their options.
+
+# Synthesis: gatesyn, driven by its own Tcl script
+SYNTH_EXE ?= gatesyn
+SYNTH_THREADS ?= 4
+SYNTH_SCRIPT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/synth.tcl
+# The constraints source sdc.tcl of the sign-off installation, so gatesyn must be allowed to read its folder.
+SYNTH_SDC_DIR ?= /opt/signoff
+SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# Place and route: laypnr, which takes OpenROAD's commands, drives the ORFS make flow
+export OPENROAD_EXE ?= $(shell command -v laypnr)
+export OPENSTA_EXE ?= $(shell command -v sta)
+export YOSYS_EXE ?= $(shell command -v yosys)
