@@ -1,0 +1,53 @@
+# Ernakulam-KPD: build, checks and hand-off views
+
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/kpd.toml
+
+.PHONY: help ci model-test check-cases cases bench function check-floorplan check-floorplan-bad xstate xstate-bad
+
+help:
+	@echo "make ci             every CI check, ending with 'N passed, N failed'"
+	@echo "make model-test     the reference model's own tests"
+	@echo "make cases          regenerate tests/cases from the model"
+	@echo "make bench          testbench runs on the RTL through the sign-off command"
+	@echo "make synth | floorplan | place | picture | early"
+
+ci:
+	scripts/ci.sh
+
+# reference model and generated cases
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+check-cases:
+	rm -rf build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r build/cases tests/cases
+
+# testbench, coverage and mutants on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# project checks on the layout
+check-floorplan: check_floorplan
+
+check-floorplan-bad:
+	$(MAKE) --no-print-directory test_check_floorplan
+
+# four-state reset check
+xstate:
+	tools/xstate.sh
+
+xstate-bad:
+	tests/xstate/run_bad.sh

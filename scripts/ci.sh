@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Runs every CI check in order, logs each under build/ci/, and ends with 'N passed, N failed'
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+    tail -n 15 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# a sign-off run exits 0 on PASS, OPEN (every miss listed) and PARTIAL, 1 on FAIL, 2 on ERROR
+signoff_step() {
+  local out=$1
+  shift
+  signoff run signoff/kpd.toml --out "$out" "$@"
+}
+
+for check in ${CI_CHECKS:-model cases function synth place early floorplan floorplan_bad xstate xstate_bad equiv}; do
+  case $check in
+    model)         step model python3 -m pytest -q model ;;
+    cases)         step cases make check-cases ;;
+    function)      step function signoff_step build/signoff/ci-function --only lock,design,bench,mutants ;;
+    synth)         step synth make synth ;;
+    place)         step place make place ;;
+    early)         step early make early ;;
+    floorplan)     step floorplan make check-floorplan ;;
+    floorplan_bad) step floorplan_bad make check-floorplan-bad ;;
+    xstate)        step xstate make xstate ;;
+    xstate_bad)    step xstate_bad make xstate-bad ;;
+    equiv)         step equiv make equiv ;;
+    *)             step "$check" false ;;
+  esac
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
