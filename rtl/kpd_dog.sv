@@ -8,9 +8,10 @@ module kpd_dog #(
   localparam int WORD_BITS = (LANES == 2) ? 5 : 6
 ) (
   input  logic                 clk,
+  input  logic                 rst_n,
   input  logic                 scan_en,
 
-  // history read, one stage ahead of the Gaussians
+  // history read, two stages ahead of the Gaussians
   input  logic                 read_valid,
   input  logic [WORD_BITS-1:0] read_word,
 
@@ -18,7 +19,7 @@ module kpd_dog #(
   input  logic                 gaussian_valid,
   input  logic [59:0]          gaussian,
 
-  // history write
+  // history write, one stage ahead of the write data
   input  logic                 write_valid,
   input  logic [WORD_BITS-1:0] write_word,
 
@@ -26,6 +27,8 @@ module kpd_dog #(
   output logic [143:0]         column
 );
 
+  logic        read_enable;
+  logic        write_enable;
   logic [7:0]  read_address;
   logic [7:0]  write_address;
   logic [95:0] history_read;
@@ -36,18 +39,33 @@ module kpd_dog #(
   logic [47:0] layers_captured;
   logic        capture_clk;
 
-  assign read_address = 8'(read_word);
-  assign write_address = 8'(write_word);
+  // The macros of lane 1 sit in the outermost row, far from the lane's stage registers, so
+  // their enables and addresses come from registers of their own that the placer can put
+  // beside them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable <= 1'b0;
+      write_enable <= 1'b0;
+    end else begin
+      read_enable <= read_valid;
+      write_enable <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_address <= 8'(read_word);
+    write_address <= 8'(write_word);
+  end
 
   // Port B writes two cycles after port A read the same word. The next read of that word is a
   // row later, at least 32 slots, so a word is never read and written in one cycle.
   kpd_sram_dp256x32 u_hist0 (
     .clk           (clk),
     .scan_en       (scan_en),
-    .read_enable   (read_valid),
+    .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (history_read[31:0]),
-    .write_enable  (write_valid),
+    .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (history_write[31:0])
   );
@@ -55,10 +73,10 @@ module kpd_dog #(
   kpd_sram_dp256x32 u_hist1 (
     .clk           (clk),
     .scan_en       (scan_en),
-    .read_enable   (read_valid),
+    .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (history_read[63:32]),
-    .write_enable  (write_valid),
+    .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (history_write[63:32])
   );
@@ -66,10 +84,10 @@ module kpd_dog #(
   kpd_sram_dp256x32 u_hist2 (
     .clk           (clk),
     .scan_en       (scan_en),
-    .read_enable   (read_valid),
+    .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (history_read[95:64]),
-    .write_enable  (write_valid),
+    .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (history_write[95:64])
   );

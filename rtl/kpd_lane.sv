@@ -219,13 +219,14 @@ module kpd_lane #(
     .LANES (LANES)
   ) u_dog (
     .clk            (clk),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .read_valid     (valid_stage[12]),
-    .read_word      (word_stage[12]),
+    .read_valid     (valid_stage[11]),
+    .read_word      (word_stage[11]),
     .gaussian_valid (valid_stage[13]),
     .gaussian       (gaussian),
-    .write_valid    (valid_stage[14]),
-    .write_word     (word_stage[14]),
+    .write_valid    (valid_stage[13]),
+    .write_word     (word_stage[13]),
     .column         (dog_column)
   );
 
