@@ -1,9 +1,9 @@
 // APB register file
 //
-// Every transfer is decided in its setup cycle, the cycle in which apb_psel is high and
-// apb_pready is still low, and its response registers rise for the first access cycle. The same
-// edge applies a write, so a read in the access cycle after it already sees the new value. The
-// configuration lives in shadow registers without reset, which are refused while a commit is busy.
+// We decide every transfer in its setup cycle, the cycle in which apb_psel is high and
+// apb_pready still low, and raise the response registers for the first access cycle. A write
+// takes effect at that same edge. The configuration lives in shadow registers without reset,
+// and writes to them are refused while a commit is busy.
 module kpd_apb_regs #(
   parameter int LANES = 2
 ) (
@@ -137,8 +137,10 @@ module kpd_apb_regs #(
       ADDRESS_SNAP_KEYPOINTS: read_data = snap_keypoints;
       ADDRESS_SNAP_FLAGS: read_data = {29'd0, snap_flags};
       default: begin
-        if (is_kernel) begin
-          read_data = {21'd0, shadow_kernel[11 * kernel_index +: 11]};
+        for (int coefficient = 0; coefficient < 25; coefficient++) begin
+          if (is_kernel && kernel_index == 5'(coefficient)) begin
+            read_data = {21'd0, shadow_kernel[11 * coefficient +: 11]};
+          end
         end
       end
     endcase

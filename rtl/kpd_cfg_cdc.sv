@@ -1,39 +1,35 @@
 // Configuration and status crossing between pclk and clk
 //
-// A commit is a four-phase handshake. The request level in pclk is synchronized into clk, where
-// the scheduler takes it at the start of an octave-0 frame, the staging copy loads the shadow
-// registers and a busy level is set. When the merger has loaded its copy we clear busy and raise
-// the acknowledge, which clears the request in pclk and is dropped once the request is seen low.
-// The snapshot works the same way the other direction: the core fills a held register in one
-// cycle and pclk copies it when the acknowledge arrives. The shadow registers and the held
-// register cross as qualified data, stable while their handshake is busy.
+// A commit is a four-phase handshake. The pclk request is taken in clk at the start of an
+// octave-0 frame, when the staging copy loads the shadow registers, and the acknowledge comes
+// back once the merger has loaded. A snapshot fills a held register in clk in one cycle, and pclk
+// copies it when the acknowledge arrives. The shadow and held registers cross as qualified data,
+// stable while their handshake is busy.
 //
-// Reset behaviour of the handshakes:
+// Reset of one side alone:
 //
-// rst_n alone, commit. The core's synchronized request, busy level and acknowledge return to 0
-// and the staging copy to the reset values. A request still set in pclk is seen again after the
-// release and taken by the next octave-0 frame, and completes as usual. If pclk had already seen
-// the acknowledge, the request is clear and nothing more happens. An acknowledge cut short by the
-// reset is either caught by the pclk synchronizer, which then completes the commit, or missed,
-// in which case the request stays set and the commit is taken again.
+// rst_n, commit. The clk side of the handshake returns to idle and the staging copy to the reset
+// values. A request still set in pclk is seen again after the release and taken by the next
+// octave-0 frame. If pclk had already seen the acknowledge, the request is clear and nothing
+// follows. An acknowledge cut short by the reset is either caught by the pclk synchronizer, which
+// completes the commit, or missed, and then the commit is taken again.
 //
-// presetn alone, commit. The request clears and the pclk acknowledge and busy synchronizers
-// reset to 1, so COMMIT_BUSY reads 1 until both show the core idle. If the core had taken the
-// commit, busy stays high until the merger has loaded, and no COMMIT_DONE follows because the
-// acknowledge is raised only while the synchronized request is still set. If it had not, the
-// core sees the request low within two clk cycles and never takes it. The shadow keeps its value.
+// presetn, commit. The request clears and the pclk acknowledge and busy synchronizers reset to 1,
+// so COMMIT_BUSY reads 1 until both show the core idle. A commit that the core had taken keeps
+// its busy level until the merger has loaded, and no COMMIT_DONE follows because we raise the
+// acknowledge only while the synchronized request is still set. A commit not yet taken is never
+// taken, since the core sees the request low within two clk cycles. The shadow keeps its values.
 //
-// rst_n alone, snapshot. The core's synchronized request and acknowledge return to 0 and the
-// held register keeps its contents. A request still set in pclk is taken again after the release
-// with the counters as they are then. If pclk had already caught the acknowledge, it copies the
-// held register, which the reset left alone.
+// rst_n, snapshot. The clk side returns to idle and the held register keeps its contents. A
+// request still set in pclk is taken again after the release, with the counters as they are
+// then. If pclk had already caught the acknowledge, it copies the held register as it was.
 //
-// presetn alone, snapshot. The request clears and the acknowledge synchronizer resets to 1, so
-// SNAP_BUSY reads 1 until the core's acknowledge is seen low. The rising edge needed for a copy
-// never comes, so the snapshot registers keep their values.
+// presetn, snapshot. The request clears and the acknowledge synchronizer resets to 1, so SNAP_BUSY
+// reads 1 until the core's acknowledge is seen low. No rising acknowledge follows, so the
+// snapshot registers keep their values.
 //
-// Both resets rely on the minimum reset length: the other domain's synchronizer must have passed
-// the old level and sampled the new one before the release.
+// Each case needs the minimum reset length, so that the other side's synchronizer has passed the
+// old level and sampled the new one before the release.
 module kpd_cfg_cdc (
   input  logic         pclk,
   input  logic         presetn,
@@ -208,6 +204,7 @@ module kpd_cfg_cdc (
   end
 
   // core snapshot handshake
+  // The acknowledge rises in the cycle after the take and follows the request down.
   assign snapshot_take = snapshot_request_sync & ~snapshot_ack;
 
   always_ff @(posedge clk or negedge rst_n) begin

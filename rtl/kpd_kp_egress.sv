@@ -67,14 +67,24 @@ module kpd_kp_egress (
   end
 
   // counters on port transfers
+  // A transfer is registered first and counted a cycle later, so that kp_tready, which comes
+  // late from the port, reaches one flip-flop here instead of the 32-bit increment.
+  logic frame_sent;
+  logic keypoint_sent;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_sent <= 1'b0;
+      keypoint_sent <= 1'b0;
       frame_count <= '0;
       keypoint_count <= '0;
-    end else if (sent) begin
-      if (kp_tlast) begin
+    end else begin
+      frame_sent <= sent & kp_tlast;
+      keypoint_sent <= sent & ~kp_tlast;
+      if (frame_sent) begin
         frame_count <= frame_count + 32'd1;
-      end else begin
+      end
+      if (keypoint_sent) begin
         keypoint_count <= keypoint_count + 32'd1;
       end
     end
