@@ -25,18 +25,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.843, "target_ns": 7.843},
-    {"port": "pclk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk",
+      "period_ns": 7.843,
+      "target_ns": 7.843
+    },
+    {
+      "port": "pclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "kpd_tb",
-    "files": ["tb/kpd_tb.sv"],
+    "files": [
+      "tb/kpd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=basic +seed=1",
+      "+test=octaves +seed=2",
+      "+test=config +seed=3",
+      "+test=empty_tiles +seed=4",
+      "+test=dark +seed=5",
+      "+test=dense +seed=6",
+      "+test=band_sparse +seed=7",
+      "+test=band_mismatch +seed=8",
+      "+test=resets_clk +seed=9",
+      "+test=resets_apb +seed=10",
+      "+test=registers +seed=11"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/kpd_model.py",
@@ -46,7 +81,18 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/kpd_func.sdc"]},
-  "goal": {"figure": "lane_cycles_per_tile", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/kpd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_cycles_per_tile",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

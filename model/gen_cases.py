@@ -135,6 +135,8 @@ class Case:
     checks: str
     frames: list
     seed: int
+    # the bench waits for each frame's records before the next commit
+    paced: bool = False
 
 
 def basic_case():
@@ -316,6 +318,29 @@ def workload_case():
     )
 
 
+def resets_case():
+    # one tile, two configurations that give different records from the same pixels
+    blobs = [Blob(20, 22, 1.7, 60), Blob(40, 18, 1.6, -60), Blob(30, 40, 1.8, 60),
+             Blob(52, 30, 1.6, -60), Blob(14, 52, 1.7, -60), Blob(50, 52, 1.7, 60),
+             Blob(55, 12, 1.5, 60), Blob(8, 8, 1.5, -60)]
+    scene = Scene(background=100, gradient=(0.1, -0.1), noise=0.5, blobs=blobs)
+    first = settings(64, 64, octaves=1, contrast=6, kernels=kernel_set(1.1, 1.25))
+    second = settings(60, 56, octaves=0, contrast=10, edge_limit=160, kernels=kernel_set(1.0, 1.3))
+    rng = np.random.default_rng(73)
+    image = scene.render(64, 64, rng)
+    image[56:, :] = 100
+    image[:, 60:] = 100
+    return Case(
+        "resets",
+        "Two one-tile frames of the same pixels, each committed with its own configuration. The "
+        "reset runs tell from the records whether the core used the old or the new configuration "
+        "after a reset in the middle of a commit or a snapshot.",
+        [Frame(first, image=image, padding=100), Frame(second, image=image, padding=100)],
+        seed=79,
+        paced=True,
+    )
+
+
 CASES = [
     basic_case,
     octaves_case,
@@ -326,6 +351,7 @@ CASES = [
     band_sparse_case,
     band_mismatch_case,
     workload_case,
+    resets_case,
 ]
 
 
@@ -488,6 +514,8 @@ def write_readme(path, results):
 
 def check_commits(result):
     """A commit must follow a frame that has surely started in the core."""
+    if result.case.paced:
+        return
     previous = None
     for value in result.stimulus:
         if not isinstance(value, tuple):
