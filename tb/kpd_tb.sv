@@ -147,10 +147,16 @@ module kpd_tb;
     stim_path = {case_dir, "/", name, ".stim.hex"};
     expect_path = {case_dir, "/", name, ".expect.hex"};
     handle = $fopen(stim_path, "r");
-    if (handle == 0) fail({"cannot open ", stim_path});
+    if (handle == 0) begin
+      fail({"cannot open ", stim_path});
+      return;
+    end
     $fclose(handle);
     handle = $fopen(expect_path, "r");
-    if (handle == 0) fail({"cannot open ", expect_path});
+    if (handle == 0) begin
+      fail({"cannot open ", expect_path});
+      return;
+    end
     $fclose(handle);
 
     // all ones marks words that the file did not fill
@@ -238,10 +244,8 @@ module kpd_tb;
   int pix_index = 0;
   int pix_sends = 0;
   int pix_end = 0;
-  int pix_hold_at = -1;
   bit pix_full_rate = 1'b0;
   int pix_gap_percent = 0;
-  bit pix_aborted = 1'b0;
   int pix_flip_index = -1;
   logic [17:0] pix_flip_mask = '0;
   longint unsigned tile_accept_cycle [MAX_TILES];
@@ -250,9 +254,9 @@ module kpd_tb;
   longint unsigned pix_stall_cycles = 0;
 
   always @(posedge clk) begin
+    // the source drops its frame together with the core
     if (!rst_n) begin
       pix_tvalid <= 1'b0;
-      if (pix_index < pix_end) pix_aborted = 1'b1;
       pix_end = pix_index;
     end else begin
       if (pix_tvalid && pix_tready) begin
@@ -266,7 +270,7 @@ module kpd_tb;
       if (pix_tvalid && !pix_tready) begin
         // AXI4-Stream: hold the beat until it is taken
         pix_stall_cycles = pix_stall_cycles + 1;
-      end else if (pix_index < pix_end && pix_index != pix_hold_at
+      end else if (pix_index < pix_end
                    && (pix_full_rate || next_random(pix_random) % 100 >= pix_gap_percent)) begin
         pix_tvalid <= 1'b1;
         {pix_tuser, pix_tlast, pix_tdata} <= beat_mem[pix_index] ^ (pix_index == pix_flip_index ? pix_flip_mask : 18'd0);
@@ -454,7 +458,6 @@ module kpd_tb;
   end
 
   // APB master
-  int apb_wait_cycles;
   realtime apb_complete_ns;
   bit apb_strict = 1'b0;
 
@@ -486,7 +489,6 @@ module kpd_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_transfers++;
-    apb_wait_cycles = extra;
     if (apb_strict && extra != 0)
       fail($sformatf("APB %s of %03h took %0d access cycles, not one", write ? "write" : "read", address, extra + 1));
   endtask
@@ -590,7 +592,6 @@ module kpd_tb;
   // streams from the sequencer
   task automatic send_beats(int first, int count, bit wait_done = 1'b1);
     if (pix_index != pix_end) fail("bench: pixel driver busy");
-    pix_aborted = 1'b0;
     pix_index = first;
     pix_end = first + count;
     pix_sends++;
@@ -707,7 +708,6 @@ module kpd_tb;
   endtask
 
   // resets
-  realtime rst_n_release_ns;
   realtime presetn_release_ns;
   int unsigned frames_before_reset;
   int unsigned keypoints_before_reset;
@@ -726,14 +726,12 @@ module kpd_tb;
     #(RESET_NS - 1.0);
     // a beat restarts in the first clk cycle after the release
     if (restart_first >= 0) begin
-      pix_aborted = 1'b0;
-      pix_index = restart_first;
+        pix_index = restart_first;
       pix_end = restart_first + restart_count;
       pix_sends++;
       restart_first = -1;
     end
     rst_n = 1'b1;
-    rst_n_release_ns = $realtime;
   endtask
 
   int presetn_pulses = 0;
@@ -761,7 +759,6 @@ module kpd_tb;
       #(rst_n_hold) rst_n = 1'b1;
       #(presetn_hold) presetn = 1'b1;
     join
-    rst_n_release_ns = $realtime;
     started = 1'b1;
     repeat (4) @(posedge pclk);
   endtask
@@ -1050,17 +1047,13 @@ module kpd_tb;
   endtask
 
   // both resets together from a random point of the case
-
   task automatic both_resets_random();
     int delay;
-    logic [31:0] data;
     delay = 100 + seq_below(4 * frame_beat_count[0]);
     note($sformatf("both resets %0d clk cycles into the case", delay));
     streams_random();
     fork
-      begin : case_run
-        run_case_abortable();
-      end
+      run_case_abortable();
       begin
         repeat (delay) @(posedge clk);
         #1;
