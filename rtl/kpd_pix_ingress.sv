@@ -123,7 +123,13 @@ module kpd_pix_ingress (
 
   always_ff @(posedge clk) begin
     if (beat_take) begin
-      pack_data[16*beat_count[1:0] +: 16] <= beat_data;
+      // the fourth beat goes straight into the FIFO word
+      case (beat_count[1:0])
+        2'd0: pack_data[15:0] <= beat_data;
+        2'd1: pack_data[31:16] <= beat_data;
+        2'd2: pack_data[47:32] <= beat_data;
+        default: ;
+      endcase
       if (beat_is_first) begin
         first_user <= beat_user;
       end
