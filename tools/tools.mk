@@ -12,3 +12,6 @@ SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 export OPENROAD_EXE ?= $(shell command -v laypnr)
 export OPENSTA_EXE ?= $(shell command -v sta)
 export YOSYS_EXE ?= $(shell command -v yosys)
+
+# Equivalence: eqcheck, on a reference that gatesyn writes
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/equiv.mk

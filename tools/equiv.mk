@@ -1,0 +1,44 @@
+# Equivalence of the newest layout netlist with the RTL: gatesyn writes the reference, eqcheck proves it
+
+EQUIV_EXE ?= eqcheck
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET_S ?= 1800
+EQUIV_JOB := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/equiv.yaml.in
+
+# The newest netlist of the layout: placed, or final once routed
+EQUIV_NETLIST ?= $(shell ls -t $(PLACE_NETLIST) $(FINAL_NETLIST) 2>/dev/null | head -1)
+
+# eqcheck refuses a path through a symbolic link (build/ is one) and inputs
+# in its own folder, so it runs in the resolved folder with its inputs in in/.
+EQUIV_DIR = $(shell realpath -m $(FLOW_BUILD))/equiv
+EQUIV_LIBERTY = $(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS)
+equiv_comma := ,
+equiv_space := $(subst ,, )
+EQUIV_LIBERTY_LIST = $(subst $(equiv_space),$(equiv_comma) ,$(strip $(foreach lib,$(EQUIV_LIBERTY),'$(lib)')))
+
+# Scan is compared in functional mode: the scan outputs are the stitched
+# chains in the layout and ties in the RTL, so both sides lose them.
+EQUIV_REMOVED_PORT := scan_out
+
+.PHONY: equiv
+
+equiv:
+	@netlist=$(EQUIV_NETLIST); \
+	if [ ! -f "$$netlist" ]; then echo "equiv: no layout netlist '$$netlist', run make place first"; exit 1; fi; \
+	echo "equiv: $$netlist against the RTL"; \
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
+	$(SYNTH_EXE) ref --top kpd -G LANES=$(LANES) $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) \
+		--remove-port $(EQUIV_REMOVED_PORT) --findings $(EQUIV_DIR)/in/ref.findings \
+		-o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+		|| { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }; \
+	python3 $(KPD_ROOT)/scripts/strip_ports.py $$netlist $(EQUIV_DIR)/in/net.v --top kpd --port $(EQUIV_REMOVED_PORT) \
+		|| exit 1; \
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" \
+		-e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+		$(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml; \
+	start=$$(date +%s); \
+	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -h 'Verdict' run.log | sed 's/^.*\] //'; \
+	echo "equiv: exit status $$status after $$seconds s, log in $(EQUIV_DIR)/run.log"; \
+	exit $$status
