@@ -42,8 +42,7 @@ function:
 # project checks on the layout
 check-floorplan: check_floorplan
 
-check-floorplan-bad:
-	$(MAKE) --no-print-directory test_check_floorplan
+check-floorplan-bad: test_check_floorplan
 
 # four-state reset check
 xstate:

@@ -538,3 +538,123 @@ tester drives both clock ports at 20 MHz. ``scan_en`` holds every clock gate ope
 test enable and forces the memory enables of all macros low, and ``scan_mode`` takes the reset
 synchronizers out of the path of the reset pins. There are no clock multiplexers. The scan ports
 stand in the RTL from the start with ``scan_out`` tied low, and the layout stitches the chains.
+
+Floorplan
+=========
+
+The block is a rectangle, wider than tall, with the 14 macros in four rows along the north and
+south edges and the logic in the centre band between them. The macro rows fix the width. The
+height follows from the first synthesis (run r01 in ``runs/``): 1.822 mm2 of cells and
+1.510 mm2 of macros, at a starting utilization of 62% of the core less the keep-out, give a
+core of 2,761 x 1,992 um (die 2,776 x 2,007 um, a ratio of 1.38). Utilization here is always
+cell plus macro area over the core area less the keep-out.
+
+.. list-table:: Macro rows, north to south
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Row
+     - Orientation
+     - Macros, west to east
+   * - N1
+     - R0
+     - lane 0 DoG history ``u_hist0`` to ``u_hist2``
+   * - N2
+     - R0
+     - lane 0 row history ``u_bank0``, ``u_bank1``, then the candidate queue
+   * - centre
+     - R0 and MX
+     - the two tile buffers face each other at the west end, with the ingress, the scheduler
+       and the pixel pins between them
+   * - S2
+     - MX
+     - lane 1 row history ``u_bank0``, ``u_bank1``, then the band store
+   * - S1
+     - MX
+     - lane 1 DoG history ``u_hist0`` to ``u_hist2``
+
+A macro's signal pins lie along one long edge on Metal2, so every macro is placed R0 (pins
+south) or MX (pins north), with its pins towards the logic, and is never turned. Metal5 runs
+horizontally and is free over the macros, so east-west nets cross them there. North-south nets
+pass through the gaps at the east ends of the rows, under which the DoG and detector logic of
+each lane sits. The register file and the APB, scan and clock pins are in the south-east gap.
+The 350 x 350 um keep-out at the north-east corner, for the chip's process and temperature
+monitor, blocks placement, routing and the power grid on every layer.
+
+The channels between the outer and inner rows (100 um) hold only the registers at the outer
+macros' pins and their buffers. Every macro read is captured by a register at the macro's pin
+edge with no logic between DOUT and that register.
+
+Pins: ``pix_*`` on the west edge between the tile buffers, ``kp_*`` on the east edge in the
+middle, everything else on the south edge east of row S1. Signals route on Metal1 to Metal5. The
+power grid has Metal1 rails, Metal5 straps across each macro's Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``, with ``VDDARRAY!`` on VDD), vertical TopMetal1 straps and horizontal
+TopMetal2 straps. The TopMetal2 straps are the block's supply pins, where the chip connects.
+
+Clocks
+======
+
+The ``clk`` tree starts at the south edge, with leaf clusters of at most eight sinks (the
+kit's fanout limit). All 14 macros hang on an early branch, about 0.8 ns ahead of the registers
+at the slow corner. The macros need about 1.0 ns of hold on DIN and ADDR at the slow corner and
+0.4 ns at the fast one, against a register clock-to-Q of 0.37 ns, so the macro clock is made
+early instead of padding some 600 input pins with hold buffers. The same advance adds to every
+read budget. The registers at the ports stay within 300 ps of the mean arrival. ``pclk`` has a
+tree of its own over the register file. Clock gates (``kpd_clock_gate``) hold groups of lane
+datapath registers by their valid bits.
+
+Timing budgets
+==============
+
+Budgets at the slow corner with 5% OCV and the setup uncertainty of each clock. Port delays
+count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget
+   * - 512-word macro read to its register
+     - 7.843 - 0.25 - 1.05 x (6.42 to 6.56) = 0.85 to 0.70 ns for wire, setup (about 0.3 ns)
+       and skew, plus the early macro clock (about 0.8 ns)
+   * - 256-word macro read to its register
+     - 7.843 - 0.25 - 1.05 x 5.25 = 2.08 ns, plus the early macro clock
+   * - register to macro DIN or ADDR, hold
+     - about 1.0 ns at slow and 0.4 ns at fast, covered by the early macro clock
+   * - ``pix_*`` input to its first register
+     - 7.843 - 3.1 - 0.25 = 4.49 ns
+   * - last register to ``kp_*`` output
+     - 7.843 - 3.5 - 0.25 = 4.09 ns
+   * - APB input or output
+     - 25 - 11 - 0.8 = 13.2 ns. A pin-to-pin path would have 2.2 ns, so ``apb_prdata`` and
+       ``apb_pready`` come from registers
+   * - register to register across the die
+     - about 1.5 mm of buffered wire a cycle, so a net longer than about 1 mm gets a pipeline
+       register in the RTL (the lane exchange, the credit return, the configuration bus)
+   * - clk to pclk crossings
+     - bounded at one ``clk`` period with ``set_max_delay -ignore_clock_latency`` and no hold
+       check, because each ends in a synchronizer or in data that one qualifies
+
+Hold is checked at the slow and fast corners with 50 ps of uncertainty, and hold buffers stay
+under 2% of the cell area.
+
+Scan
+====
+
+Every flip-flop becomes a muxed-D scan flop (``sg13g2_sdfrbp_1``) after the floorplan. There are
+16 chains, stitched by location after the first global placement: chains 0 to 14 hold the
+``clk`` flops and chain 15 the ``pclk`` flops, so no chain crosses clocks and no lockup latch is
+needed. No chain ends on a synchronizer's first stage. ``scan_en`` is buffered as a tree. The
+macros are not scanned.
+
+Late kit update
+===============
+
+After the first sign-off, the kit bans ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+``sg13g2_dlygate4sd3_1``, ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_nand4_1``, ``sg13g2_nor4_1``
+and ``sg13g2_nor4_2``, and raises unit wire capacitance by 12% on Metal1 to Metal5 and by 8% on
+the top metals. The frozen design therefore keeps setup margin on its long macro-to-macro nets,
+room in the rows for upsizing and for splitting four-input gates, and no hold fix that depends
+on delay cells. The update is applied by script to a run-time copy of the kit and closed as an
+ECO on the frozen database, with macros, pins and outline unchanged.

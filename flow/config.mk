@@ -37,6 +37,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
@@ -51,6 +52,26 @@ export PLACE_DENSITY = 0.72
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/macro_clock.tcl
-export PRE_RESIZE_TCL = $(FLOW_DIR)/place_groups.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_groups.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/macro_clock.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/macro_clock.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree: leaves of at most 8 sinks, the limit on fanout. The macros
+# keep the latency that the placement planned (macro_clock.tcl), which the
+# tree builds as an early branch.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -sink_clustering_size 8 -latency_as_skew
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+# The flow unsets SDC_FILE after synthesis, and the repair behind the tree
+# reads the constraints again.
+export KPD_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing: capacity by layer just before global routing, so that the
+# placer keeps the platform's estimate. Fill cells only, since decap cells
+# break Metal1 spacing next to some cells.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/report_global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

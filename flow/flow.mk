@@ -18,13 +18,26 @@ PLACE_DIR := $(FLOW_BUILD)/results/place
 SYNTH_NETLIST := $(SYNTH_DIR)/kpd.v
 FLOORPLAN_DEF := $(FLOORPLAN_DIR)/kpd.def
 PLACE_DEF := $(PLACE_DIR)/kpd.def
+PLACE_NETLIST := $(PLACE_DIR)/kpd.v
+CTS_DIR := $(FLOW_BUILD)/results/cts
+CTS_DEF := $(CTS_DIR)/kpd.def
+GLOBAL_ROUTE_DIR := $(FLOW_BUILD)/results/global_route
+GLOBAL_ROUTE_SUMMARY := $(GLOBAL_ROUTE_DIR)/kpd.summary.txt
+FINAL_DIR := $(FLOW_BUILD)/results/final
+FINAL_DEF := $(FINAL_DIR)/kpd.def
+FINAL_NETLIST := $(FINAL_DIR)/kpd.v
+FINAL_GDS := $(FINAL_DIR)/kpd.gds
+ROUTE_THREADS ?= 8
 PICTURE := $(KPD_ROOT)/doc/images/kpd_placed.png
+ROUTED_PICTURE := $(KPD_ROOT)/doc/images/kpd_routed.png
 
 # The ORFS make flow, with its own work folder under ours. Our rules clear
 # the later stages' results themselves, because make's -o keeps the flow from
 # rebuilding on a new netlist or a changed hook.
 ORFS_WORK := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/kpd/base
+ORFS_LOGS := $(ORFS_WORK)/logs/ihp-sg13g2/kpd/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/kpd/base
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_SOURCE_DIR)/config.mk WORK_HOME=$(ORFS_WORK) \
 	NUM_CORES=$(FLOW_THREADS) \
@@ -36,7 +49,13 @@ FLOW_TCL = env RESULTS_DIR=$(ORFS_RESULTS) KPD_FLOW_DIR=$(FLOW_SOURCE_DIR) \
 	SDC_FILE=$(KPD_ROOT)/constraints/kpd_func.sdc \
 	PLATFORM_DIR=$(KIT_PLATFORM_DIR) $(OPENROAD_EXE) -no_init -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan place early picture check_floorplan test_check_floorplan
+# Timing behind the clock tree, at both corners
+CLOCK_REPORT = env PLATFORM_DIR=$(KIT_PLATFORM_DIR) SDC_FILE=$(KPD_ROOT)/constraints/kpd_func.sdc \
+	SLOW_LIB_FILES="$(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS)" FAST_LIB_FILES="$(KIT_CELL_FAST_LIB) $(KIT_MACRO_FAST_LIBS)"
+CLOCK_REPORT_TCL = $(OPENROAD_EXE) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_SOURCE_DIR)/report_clock.tcl
+
+.PHONY: synth floorplan place cts global_route route gds early picture routed_picture check_floorplan test_check_floorplan \
+	check_utilization test_check_utilization check_hold_share test_check_hold_share
 
 synth: $(SYNTH_NETLIST)
 
@@ -57,8 +76,8 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(KPD_ROOT)/constraints/kpd_func.sdc $(SYNTH_SCRI
 
 floorplan: $(FLOORPLAN_DEF)
 
-FLOORPLAN_HOOKS := $(addprefix $(FLOW_SOURCE_DIR)/,floorplan.tcl macro_rows.tcl scan_replace.tcl macros.tcl pins.tcl pdn.tcl)
-PLACE_HOOKS := $(addprefix $(FLOW_SOURCE_DIR)/,macro_clock.tcl place_groups.tcl report_place.tcl)
+FLOORPLAN_HOOKS := $(addprefix $(FLOW_SOURCE_DIR)/,floorplan.tcl macro_rows.tcl scan_replace.tcl macros.tcl pins.tcl pdn.tcl tracks.tcl)
+PLACE_HOOKS := $(addprefix $(FLOW_SOURCE_DIR)/,macro_clock.tcl global_place_done.tcl scan_stitch.tcl report_place.tcl)
 
 $(FLOORPLAN_DEF): $(SYNTH_NETLIST) $(FLOORPLAN_HOOKS) $(FLOW_SOURCE_DIR)/config.mk $(FLOW_SOURCE_DIR)/kit.mk
 	rm -f $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
@@ -72,10 +91,62 @@ $(PLACE_DEF): $(FLOORPLAN_DEF) $(PLACE_HOOKS)
 	rm -f $(ORFS_RESULTS)/3_*
 	$(ORFS_MAKE) place
 	mkdir -p $(PLACE_DIR)
-	env ODB_FILE=$(ORFS_RESULTS)/3_place.odb DEF_FILE=$@ $(OPENROAD_EXE) -no_init -exit $(FLOW_SOURCE_DIR)/write_def.tcl
+	env ODB_FILE=$(ORFS_RESULTS)/3_place.odb DEF_FILE=$@ NETLIST_FILE=$(PLACE_NETLIST) \
+		$(OPENROAD_EXE) -no_init -exit $(FLOW_SOURCE_DIR)/write_def.tcl
 	env REPORT_DIR=$(PLACE_DIR) ODB_FILE=$(ORFS_RESULTS)/3_place.odb $(FLOW_TCL) $(FLOW_SOURCE_DIR)/report_place.tcl \
 		> $(PLACE_DIR)/kpd.timing.log 2>&1 || (tail -20 $(PLACE_DIR)/kpd.timing.log; exit 1)
 	grep -E '^(wns|tns|worst)' $(PLACE_DIR)/kpd.timing.txt
+
+cts: $(CTS_DEF)
+
+CTS_HOOKS := $(addprefix $(FLOW_SOURCE_DIR)/,clock_tree.tcl macro_clock.tcl cts_repair.tcl report_clock.tcl)
+
+$(CTS_DEF): $(PLACE_DEF) $(CTS_HOOKS)
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS_MAKE) cts
+	mkdir -p $(CTS_DIR)
+	env ODB_FILE=$(ORFS_RESULTS)/4_cts.odb DEF_FILE=$@ $(OPENROAD_EXE) -no_init -exit $(FLOW_SOURCE_DIR)/write_def.tcl
+	$(CLOCK_REPORT) ODB_FILE=$(ORFS_RESULTS)/4_cts.odb PARASITICS=placement REPORT_DIR=$(CTS_DIR) \
+		$(CLOCK_REPORT_TCL) > $(CTS_DIR)/kpd.timing.log 2>&1 || (tail -20 $(CTS_DIR)/kpd.timing.log; exit 1)
+	cat $(CTS_DIR)/kpd.summary.txt
+
+# Global routing is judged on its own (overflow, congestion, slack) before
+# detailed routing starts.
+global_route: $(GLOBAL_ROUTE_SUMMARY)
+
+GLOBAL_ROUTE_HOOKS := $(addprefix $(FLOW_SOURCE_DIR)/,global_route.tcl report_global_route.tcl)
+
+$(GLOBAL_ROUTE_SUMMARY): $(CTS_DEF) $(GLOBAL_ROUTE_HOOKS)
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) grt
+	mkdir -p $(GLOBAL_ROUTE_DIR)
+	cp $(ORFS_REPORTS)/congestion.rpt $(GLOBAL_ROUTE_DIR)/kpd.congestion.rpt
+	cp $(ORFS_REPORTS)/5_kpd_global_route_paths.txt $(GLOBAL_ROUTE_DIR)/kpd.timing.txt
+	grep -iE 'overflow' $(ORFS_LOGS)/5_1_grt.log | tail -8 > $(GLOBAL_ROUTE_DIR)/kpd.overflow.txt
+	cp $(ORFS_REPORTS)/5_kpd_global_route.txt $@
+	cat $(GLOBAL_ROUTE_DIR)/kpd.overflow.txt $@
+
+# Detailed routing, fill cells, then the final database and its views
+route: $(FINAL_DEF)
+
+$(FINAL_DEF): $(GLOBAL_ROUTE_SUMMARY)
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
+	$(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) route
+	$(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) finish
+	mkdir -p $(FINAL_DIR)
+	env ODB_FILE=$(ORFS_RESULTS)/6_final.odb DEF_FILE=$@ NETLIST_FILE=$(FINAL_NETLIST) \
+		$(OPENROAD_EXE) -no_init -exit $(FLOW_SOURCE_DIR)/write_def.tcl
+	$(CLOCK_REPORT) ODB_FILE=$(ORFS_RESULTS)/6_final.odb PARASITICS=extracted REPORT_DIR=$(FINAL_DIR) \
+		$(CLOCK_REPORT_TCL) > $(FINAL_DIR)/kpd.timing.log 2>&1 || (tail -20 $(FINAL_DIR)/kpd.timing.log; exit 1)
+	cat $(FINAL_DIR)/kpd.summary.txt
+
+# GDS of the final database, merged with the cells' and macros' layouts by
+# the flow's KLayout step and the kit's technology file
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(ORFS_MAKE) gds
+	cp $(ORFS_RESULTS)/6_final.gds $@
 
 FLOORPLAN_CHECK = python3 $(KPD_ROOT)/scripts/check_floorplan.py --config $(FLOW_SOURCE_DIR)/config.mk \
 	--netlist $(SYNTH_NETLIST) --lef $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)
@@ -83,11 +154,40 @@ FLOORPLAN_CHECK = python3 $(KPD_ROOT)/scripts/check_floorplan.py --config $(FLOW
 check_floorplan: $(PLACE_DEF)
 	$(FLOORPLAN_CHECK) --def $(PLACE_DEF)
 
-# The check must fail on a placement with a macro in the keep-out
+# The check must fail on a placement with a macro in the keep-out, and on
+# one with a scan chain that crosses from clk to pclk
 test_check_floorplan: $(PLACE_DEF)
 	mkdir -p $(FLOW_BUILD)/bad
 	python3 $(KPD_ROOT)/tests/make_bad_floorplan.py $(PLACE_DEF) $(FLOW_BUILD)/bad/kpd_keepout.def
 	$(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/bad/kpd_keepout.def; test $$? -eq 1
+	python3 $(KPD_ROOT)/tests/make_bad_chains.py $(PLACE_DEF) $(FLOW_BUILD)/bad/kpd_chains.def
+	$(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/bad/kpd_chains.def > $(FLOW_BUILD)/bad/kpd_chains.log; \
+		status=$$?; cat $(FLOW_BUILD)/bad/kpd_chains.log; \
+		test $$status -eq 1 && grep -q '^FAIL  chain clocks' $(FLOW_BUILD)/bad/kpd_chains.log
+
+# Starting utilization: the synthesized cells and the macros over the core of
+# the floorplan less the keep-out. It must fail on a core cut short.
+LAYOUT_LEFS = $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)
+
+check_utilization: $(FLOORPLAN_DEF)
+	python3 $(KPD_ROOT)/scripts/start_utilization.py --def $(FLOORPLAN_DEF) --netlist $(SYNTH_NETLIST) --lef $(LAYOUT_LEFS)
+
+test_check_utilization: $(FLOORPLAN_DEF)
+	mkdir -p $(FLOW_BUILD)/bad
+	python3 $(KPD_ROOT)/tests/make_bad_core.py $(FLOORPLAN_DEF) $(FLOW_BUILD)/bad/kpd_short_core.def
+	python3 $(KPD_ROOT)/scripts/start_utilization.py --def $(FLOW_BUILD)/bad/kpd_short_core.def \
+		--netlist $(SYNTH_NETLIST) --lef $(LAYOUT_LEFS); test $$? -eq 1
+
+# Hold buffers against the standard-cell area of the final layout. It must
+# fail on a layout where every cell carries a hold buffer's name.
+check_hold_share: $(FINAL_DEF)
+	python3 $(KPD_ROOT)/scripts/hold_share.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS)
+
+test_check_hold_share: $(FINAL_DEF)
+	mkdir -p $(FLOW_BUILD)/bad
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+		inside && $$1 == "-" { n += 1; $$2 = "hold" n } { print }' $(FINAL_DEF) > $(FLOW_BUILD)/bad/kpd_all_hold.def
+	python3 $(KPD_ROOT)/scripts/hold_share.py --def $(FLOW_BUILD)/bad/kpd_all_hold.def --lef $(LAYOUT_LEFS); test $$? -eq 1
 
 early: $(PLACE_DEF)
 	cd $(KPD_ROOT) && signoff run signoff/kpd.toml --early $(PLACE_DEF)
@@ -97,5 +197,13 @@ picture: $(PICTURE)
 $(PICTURE): $(PLACE_DEF) $(FLOW_SOURCE_DIR)/picture.tcl
 	mkdir -p $(dir $@)
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACE_DEF) IMAGE_FILE=$@ \
+		LEF_FILES="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" \
+		openroad -no_init -no_splash -exit $(FLOW_SOURCE_DIR)/picture.tcl
+
+routed_picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(FINAL_DEF) $(FLOW_SOURCE_DIR)/picture.tcl
+	mkdir -p $(dir $@)
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_RESOLUTION=5 \
 		LEF_FILES="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" \
 		openroad -no_init -no_splash -exit $(FLOW_SOURCE_DIR)/picture.tcl

@@ -14,6 +14,12 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdfrbp")
 PLAIN_FLOP = re.compile(r"^sg13g2_dfrbp")
 TILE_BUFFER = re.compile(r"^u_tile_sched[./]u_tile_buf([01])[./]u_macro$")
 
+# Scan chains: chains 0 to 14 hold the clk flops and chain 15 the pclk flops
+CHAIN_CLOCKS = ["clk"] * 15 + ["pclk"]
+REPEATER = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)")
+FIRST_STAGE = re.compile(r"[./]first_stage\$")
+FANOUT_LIMIT = 8
+
 # Flow settings the checks read
 SETTINGS = ["KPD_UTILIZATION", "KPD_KEEPOUT", "KPD_PIN_HALO", "KPD_SIDE_HALO",
             "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"]
@@ -36,22 +42,31 @@ def read_settings(path):
     return settings
 
 
-def read_lef_sizes(paths):
+def read_lef(paths):
+    """Size of each macro and the direction of each of its pins."""
     sizes = {}
+    directions = {}
     for path in paths:
-        macro = None
+        macro = pin = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
                     macro = words[1]
+                    directions[macro] = {}
                 elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
                     sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    directions[macro][pin] = words[1]
+                elif macro and pin and words[:2] == ["END", pin]:
+                    pin = None
                 elif macro and words[:2] == ["END", macro]:
                     macro = None
     if not sizes:
         raise CheckError("no macro sizes in the LEF files")
-    return sizes
+    return sizes, directions
 
 
 def read_netlist_masters(path):
@@ -158,8 +173,23 @@ def read_def(path):
                 blockages.append((kind, tuple(int(value) / dbu for value in token[1:])))
     design["blockages"] = blockages
 
-    wires = re.findall(r"\+\s+(?:ROUTED|FIXED|COVER|NEW)\s+(\w+)", section("NETS"))
+    nets_text = section("NETS")
+    wires = re.findall(r"\+\s+(?:ROUTED|FIXED|COVER|NEW)\s+(\w+)", nets_text)
     design["wire_layers"] = set(wires)
+
+    # Connections of each net: (instance, pin), or ("PIN", port) for a port
+    nets = {}
+    for words in statements(nets_text):
+        name = words[0].replace("\\", "")
+        pins = []
+        index = 1
+        while index < len(words) and words[index] == "(":
+            if index + 3 >= len(words) or words[index + 3] != ")":
+                raise CheckError(f"unparsed connection in net {name}")
+            pins.append((words[index + 1].replace("\\", ""), words[index + 2].replace("\\", "")))
+            index += 4
+        nets[name] = pins
+    design["nets"] = nets
     return design
 
 
@@ -179,9 +209,159 @@ def intersection(a, b):
     return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
 
 
+def check_chains(design, directions, check):
+    masters = {name: master for name, master, _ in design["components"]}
+    nets = design["nets"]
+    net_of = {}
+    port_net = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                port_net[pin] = net
+            else:
+                net_of[(inst, pin)] = net
+
+    def direction(inst, pin):
+        master = masters.get(inst)
+        if master not in directions or pin not in directions[master]:
+            raise CheckError(f"no LEF direction for pin {pin} of {inst} ({master})")
+        return directions[master][pin]
+
+    def following(inst):
+        """Nets that a repeater drives."""
+        found = []
+        for pin, way in directions[masters[inst]].items():
+            if way == "OUTPUT" and (inst, pin) in net_of:
+                found.append(net_of[(inst, pin)])
+        return found
+
+    def reach(net, wanted):
+        """Pins named wanted on scan flops, and ports, behind a net and its repeaters."""
+        flops, ports, tree = [], [], []
+        queue, seen = [net], {net}
+        while queue:
+            current = queue.pop()
+            tree.append(current)
+            for inst, pin in nets[current]:
+                if inst == "PIN":
+                    ports.append(pin)
+                elif pin == wanted and SCAN_FLOP.match(masters.get(inst, "")):
+                    flops.append(inst)
+                elif REPEATER.match(masters.get(inst, "")) and direction(inst, pin) == "INPUT":
+                    for net_behind in following(inst):
+                        if net_behind not in seen:
+                            seen.add(net_behind)
+                            queue.append(net_behind)
+        return flops, ports, tree
+
+    clock_of_net = {}
+
+    def clock_of(inst):
+        net = net_of.get((inst, "CLK"))
+        path = []
+        for _ in range(100):
+            if net is None:
+                raise CheckError(f"clock of {inst} is not connected")
+            if net in clock_of_net:
+                break
+            path.append(net)
+            ports = [pin for cell, pin in nets[net] if cell == "PIN"]
+            if ports:
+                clock_of_net[net] = ports[0]
+                break
+            drivers = [(cell, pin) for cell, pin in nets[net] if direction(cell, pin) == "OUTPUT"]
+            if len(drivers) != 1:
+                raise CheckError(f"clock net {net} has {len(drivers)} drivers")
+            cell, pin = drivers[0]
+            if REPEATER.match(masters[cell]):
+                net = net_of.get((cell, "A"))
+            elif pin == "GCLK":
+                net = net_of.get((cell, "CLK"))
+            else:
+                raise CheckError(f"clock of {inst} passes {cell} ({masters[cell]})")
+        else:
+            raise CheckError(f"clock of {inst} was not traced to a port")
+        for net_on_path in path:
+            clock_of_net[net_on_path] = clock_of_net[net]
+        return clock_of_net[net]
+
+    scan_flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
+
+    # Trace each chain from scan_in to scan_out
+    chains = []
+    broken = []
+    on_chain = {}
+    for index in range(len(CHAIN_CLOCKS)):
+        start, end = f"scan_in[{index}]", f"scan_out[{index}]"
+        if start not in port_net or end not in port_net:
+            raise CheckError(f"the DEF lacks the ports of chain {index}")
+        flops = []
+        net = port_net[start]
+        while True:
+            found, ports, _ = reach(net, "SCD")
+            scan_outputs = [port for port in ports if port.startswith("scan_out[")]
+            if len(found) == 1 and not scan_outputs:
+                flop = found[0]
+                if flop in on_chain:
+                    broken.append(f"chain {index} meets {flop} of chain {on_chain[flop]} again")
+                    break
+                on_chain[flop] = index
+                flops.append(flop)
+                net = net_of.get((flop, "Q"))
+                if net is None:
+                    broken.append(f"chain {index} ends at {flop}, whose Q is open")
+                    break
+            elif not found and scan_outputs == [end]:
+                break
+            else:
+                last = flops[-1] if flops else start
+                broken.append(f"chain {index} splits or stops behind {last}: "
+                              f"{len(found)} scan inputs, outputs {scan_outputs}")
+                break
+        chains.append(flops)
+    missing = len(scan_flops - set(on_chain))
+    check("scan chains", not broken and not missing,
+          f"{len(chains)} chains from scan_in to scan_out hold all {len(scan_flops)} scan flops" if not broken and not missing
+          else "; ".join(broken[:3]) or f"{missing} scan flops on no chain")
+
+    # One clock for each chain
+    crossing = []
+    for index, flops in enumerate(chains):
+        clocks = {}
+        for flop in flops:
+            clocks.setdefault(clock_of(flop), []).append(flop)
+        if set(clocks) - {CHAIN_CLOCKS[index]}:
+            crossing.append(f"chain {index}: " + ", ".join(f"{len(names)} on {clock}" for clock, names in clocks.items()))
+    check("chain clocks", not crossing,
+          "chains 0 to 14 on clk, chain 15 on pclk" if not crossing else "; ".join(crossing[:3]))
+
+    # Lengths: the chains of one clock differ by one flop at most
+    lengths = {}
+    for index, flops in enumerate(chains):
+        lengths.setdefault(CHAIN_CLOCKS[index], []).append(len(flops))
+    uneven = [clock for clock, counts in lengths.items() if max(counts) - min(counts) > 1 or min(counts) == 0]
+    check("chain lengths", not uneven,
+          ", ".join(f"{clock} {min(counts)} to {max(counts)}" for clock, counts in lengths.items()))
+
+    # No chain ends on a synchronizer's first stage
+    ends = [f"chain {index} ends on {flops[-1]}" for index, flops in enumerate(chains)
+            if flops and FIRST_STAGE.search(flops[-1])]
+    check("chain ends", not ends, "no synchronizer first stage drives a scan output" if not ends else "; ".join(ends))
+
+    # scan_en reaches every flop through a tree of repeaters
+    if "scan_en" not in port_net:
+        raise CheckError("the DEF lacks the port scan_en")
+    enabled, _, tree = reach(port_net["scan_en"], "SCE")
+    wide = [net for net in tree if len(nets[net]) - 1 > FANOUT_LIMIT]
+    unreached = len(scan_flops - set(enabled))
+    check("scan enable", not wide and not unreached,
+          f"{len(tree)} nets, none with over {FANOUT_LIMIT} loads, reach every scan flop" if not wide and not unreached
+          else f"{len(wide)} nets over {FANOUT_LIMIT} loads, {unreached} flops not reached")
+
+
 def run(args):
     settings = read_settings(args.config)
-    sizes = read_lef_sizes(args.lef)
+    sizes, directions = read_lef(args.lef)
     design = read_def(args.defin)
     results = []
 
@@ -304,6 +484,8 @@ def run(args):
     scan = sum(1 for _, master, _ in design["components"] if SCAN_FLOP.match(master))
     check("scan flops", not plain and scan > 0,
           f"{scan} muxed-D scan flops" if not plain else f"{len(plain)} plain flops, such as {plain[0]}")
+
+    check_chains(design, directions, check)
 
     return all(results)
 

@@ -27,20 +27,23 @@ signoff_step() {
   signoff run signoff/kpd.toml --out "$out" "$@"
 }
 
-for check in ${CI_CHECKS:-model cases function synth place early floorplan floorplan_bad xstate xstate_bad equiv}; do
+for check in ${CI_CHECKS:-model cases function synth place route early floorplan floorplan_bad utilization utilization_bad xstate xstate_bad equiv}; do
   case $check in
-    model)         step model python3 -m pytest -q model ;;
-    cases)         step cases make check-cases ;;
-    function)      step function signoff_step build/signoff/ci-function --only lock,design,bench,mutants ;;
-    synth)         step synth make synth ;;
-    place)         step place make place ;;
-    early)         step early make early ;;
-    floorplan)     step floorplan make check-floorplan ;;
-    floorplan_bad) step floorplan_bad make check-floorplan-bad ;;
-    xstate)        step xstate make xstate ;;
-    xstate_bad)    step xstate_bad make xstate-bad ;;
-    equiv)         step equiv make equiv ;;
-    *)             step "$check" false ;;
+    model)           step model python3 -m pytest -q model ;;
+    cases)           step cases make check-cases ;;
+    function)        step function signoff_step build/signoff/ci-function --only lock,design,bench,mutants ;;
+    synth)           step synth make synth ;;
+    place)           step place make place ;;
+    route)           step route make route ;;
+    early)           step early signoff run signoff/kpd.toml --early build/flow/results/place/kpd.def --out build/signoff/ci-early ;;
+    floorplan)       step floorplan make check_floorplan ;;
+    floorplan_bad)   step floorplan_bad make test_check_floorplan ;;
+    utilization)     step utilization make check_utilization ;;
+    utilization_bad) step utilization_bad make test_check_utilization ;;
+    xstate)          step xstate make xstate ;;
+    xstate_bad)      step xstate_bad make xstate-bad ;;
+    equiv)           step equiv make equiv ;;
+    *)               step "$check" false ;;
   esac
 done
 

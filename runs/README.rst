@@ -1,0 +1,60 @@
+====
+Runs
+====
+
+One row per run that decided something, newest last. Timing is setup at the slow corner in
+``func`` with 5% OCV and 0.25 ns uncertainty. Before the clock tree the clocks are ideal and the
+macro clock pins carry the planned -0.8 ns early latency. Hold is the worst hold slack at the
+same corner. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 12 10 10 10 10 8 10
+
+   * - Run
+     - What changed
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+   * - r01
+     - first synthesis, LANES 2 and 1
+     - synthesis
+     - +0.20 (estimate)
+     -
+     -
+     -
+     -
+     - 1.822
+   * - r02
+     - first placement, no channel guard
+     - placement
+     - -2.7
+     -
+     -
+     -
+     -
+     -
+   * - r03
+     - guard around the tile buffers
+     - placement
+     - -1.47
+     -
+     -
+     -
+     -
+     -
+   * - r04
+     - channel guards at the outer rows only
+     - placement
+     - -0.259
+     - -0.265
+     - +0.249
+     -
+     -
+     -
+
+Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``.
