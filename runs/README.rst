@@ -56,5 +56,14 @@ same corner. Area is standard-cell area without macros.
      -
      -
      -
+   * - r05
+     - scan chains, clock trees with the early macro branch, routing
+     - GDS
+     - +0.698
+     - 0.000
+     - +0.108 (fast +0.060)
+     - 0 after detailed route
+     - 0
+     - 2.298
 
-Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``.
