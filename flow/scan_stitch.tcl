@@ -5,7 +5,6 @@
 # chains of equal length, so that every link joins near neighbours.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set chain_clocks {clk pclk}
 set clock_chains {clk 15 pclk 1}
 
 # Hilbert curve index of a point on a grid of 2^order by 2^order
@@ -45,7 +44,7 @@ proc curve_order {insts core} {
 # Scan flops by clock, as the timer sees them behind the clock gates
 set flops {}
 set seen {}
-foreach clock $chain_clocks {
+foreach clock [dict keys $clock_chains] {
   dict set flops $clock {}
   foreach cell [all_registers -clock $clock -edge_triggered] {
     set inst [sta::sta_to_db_inst $cell]
@@ -79,9 +78,10 @@ if {[llength $chains] != 16} {
   utl::error FLW 943 "[llength $chains] scan chains planned, 16 expected."
 }
 
-# A chain must not end on the first stage of a synchronizer, whose output
-# may feed nothing but the second stage in functional mode. Such a flop
-# changes place with the nearest one before it that is no first stage.
+# The first stage of a synchronizer may feed its second stage alone, and a
+# scan output port would count as a second load, so no chain ends on one.
+# Such a flop changes place with the nearest one before it that is no first
+# stage.
 proc first_stage {inst} {
   regexp {[./]first_stage\$} [$inst getName]
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed kpd layout and the flow settings to the floorplan targets."""
+"""Holds a placed kpd layout and the flow settings to the floorplan and scan targets."""
 import argparse
 import re
 import sys

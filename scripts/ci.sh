@@ -27,7 +27,7 @@ signoff_step() {
   signoff run signoff/kpd.toml --out "$out" "$@"
 }
 
-for check in ${CI_CHECKS:-model cases function synth place route early floorplan floorplan_bad utilization utilization_bad xstate xstate_bad equiv}; do
+for check in ${CI_CHECKS:-model cases function synth place route early floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad equiv}; do
   case $check in
     model)           step model python3 -m pytest -q model ;;
     cases)           step cases make check-cases ;;
@@ -40,6 +40,8 @@ for check in ${CI_CHECKS:-model cases function synth place route early floorplan
     floorplan_bad)   step floorplan_bad make test_check_floorplan ;;
     utilization)     step utilization make check_utilization ;;
     utilization_bad) step utilization_bad make test_check_utilization ;;
+    hold_share)      step hold_share make check_hold_share ;;
+    hold_share_bad)  step hold_share_bad make test_check_hold_share ;;
     xstate)          step xstate make xstate ;;
     xstate_bad)      step xstate_bad make xstate-bad ;;
     equiv)           step equiv make equiv ;;

@@ -2,10 +2,13 @@
 include = "signoff/kpd.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/results/synth/kpd.v"
-def = "build/flow/results/final/kpd.def"
-gds = "build/flow/results/final/kpd.gds"
+synth = "$layout/results/synth/kpd.v"
+def = "$layout/results/final/kpd.def"
+gds = "$layout/results/final/kpd.gds"
 
 [[mode]]
 name = "func"

@@ -74,6 +74,6 @@ of the RTL) and the equivalence of the last layout netlist with the RTL. It ends
 
 ## Open items
 
-Open items stand in `signoff/pending` and `tb/pending`. Beyond them: the whole sign-off run in
+Open items stand in `signoff/pending`. Beyond them: the whole sign-off run in
 both modes, static IR drop, the scan shift simulation through every chain, RTL freeze, the
 hand-off views (LEF, Liberty, SPEF) and the ECO on the late kit update.
