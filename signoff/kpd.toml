@@ -32,3 +32,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned and no register field uses write-data bits 15:12 or 31:28 (doc/interface.rst)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave decides a transfer in its setup cycle from psel and its own registered pready, so the access phase needs no penable"

@@ -10,8 +10,9 @@ IHP SG13G2 at 127.5 MHz, with APB registers on a 40 MHz clock, about 117,000 log
 
 <img src="doc/images/kpd_routed.png" width="420" alt="routed kpd block">
 
-**The block is not signed off.** The sign-off command has not yet run whole on the routed
-layout, and the ECO on the late kit update has not started. The table says what each figure
+**The block is not signed off.** The sign-off command has run on the routed layout only in
+part (timing, clocks, electrical, routing, antennas, placement, and the function checks), and
+the ECO on the late kit update has not started. The table says what each figure
 rests on.
 
 ## Targets and results
@@ -19,8 +20,10 @@ rests on.
 | Target (specification) | Limit | Result | From |
 |---|---|---|---|
 | Throughput, lane cycles per tile | at most 4,096 | 2,048 x 2 = 4,096 | `signoff --only bench`, run `test=workload`, commit 4936528 |
-| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 7.843 ns, WNS >= 0 | WNS +0.698 ns (flow estimate, not sign-off) | `make route`, build/flow, commit 33a9897 |
-| Hold at slow and fast, 50 ps uncertainty | WNS >= 0 | +0.108 ns slow, +0.060 ns fast (flow estimate) | same |
+| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 7.843 ns, WNS >= 0 | +0.542 ns (sign-off `slack`, partial run); flow's own report +0.698 ns | `signoff --only slack,clocks,electrical,routing,antenna,placement` on the routed DEF, build/signoff/flow2, commit 33a9897 |
+| Hold at slow and fast, 50 ps uncertainty | WNS >= 0 | +0.052 ns (sign-off, same partial run) | same |
+| Clock skew, port skew, clock slew | port registers within 300 ps; slew 150 ps | 0.195 ns skew, 0.084 ns port skew, 64 ps slew | same |
+| Router violations, antennas | none | 0, 0 | same |
 | Hold buffers | under 2% of cell area | 0.39% (1,213 buffers, 8,858 um2) | same, `make check_hold_share` |
 | Starting utilization | 62% | 61.9% | `make floorplan`, r04 in runs/ |
 | Macro clock advance (plan) | about 0.8 ns at slow | 0.813 ns slow, 0.346 ns fast | `make route`, commit 33a9897 |
