@@ -65,5 +65,14 @@ same corner. Area is standard-cell area without macros.
      - 0 after detailed route
      - 0
      - 2.298
+   * - r06
+     - first whole sign-off run (not finished)
+     - sign-off, in part
+     - pass (slack 42 of 42)
+     -
+     - pass
+     -
+     - routing pass
+     -
 
-Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``.

@@ -10,9 +10,10 @@ IHP SG13G2 at 127.5 MHz, with APB registers on a 40 MHz clock, about 117,000 log
 
 <img src="doc/images/kpd_routed.png" width="420" alt="routed kpd block">
 
-**The block is not signed off.** The sign-off command has run on the routed layout only in
-part (timing, clocks, electrical, routing, antennas, placement, and the function checks), and
-the ECO on the late kit update has not started. The table says what each figure
+**The block is not signed off.** The first whole sign-off run on the routed layout did not
+finish (runs/r06): most checks passed, `structure` failed on unread APB inputs that are now
+listed, and `crossings` and `drc` were not reached. The ECO on the late kit update has not
+started. The table says what each figure
 rests on.
 
 ## Targets and results
@@ -29,9 +30,10 @@ rests on.
 | Macro clock advance (plan) | about 0.8 ns at slow | 0.813 ns slow, 0.346 ns fast | `make route`, commit 33a9897 |
 | Size | planned about 100,000 instances | 116,980 logic cells, 122,420 cells | `make synth`, r01 in runs/ |
 | Pixel input, keypoint output, APB budgets | 3.1, 3.5, 11 ns | constrained; timed only by the flow | constraints/ |
-| Static IR drop | 2% per rail | not measured yet | open |
-| Setup and hold in `shift` | met | not timed yet | open |
-| Sign-off (`signoff run signoff/kpd.toml`) | SIGNOFF PASS | not run whole | open |
+| Static IR drop | 2% per rail | `ir` passed (2 of 2) | whole sign-off run r06, not finished, build/signoff/r05-full |
+| Setup and hold in `func` and `shift`, slow and fast | met | `slack` passed (42 of 42) | same |
+| LVS, power grid, gate simulation, RTL match | pass | passed | same |
+| Sign-off (`signoff run signoff/kpd.toml`) | SIGNOFF PASS | not finished: `structure` failed (now listed), `crossings`, `drc` not reached | runs/r06 |
 | ECO on the late kit update | signs off against the same targets | not started | open |
 
 Other results: the testbench's twelve runs pass on the RTL, and the sign-off gate simulation
@@ -77,6 +79,6 @@ of the RTL) and the equivalence of the last layout netlist with the RTL. It ends
 
 ## Open items
 
-Open items stand in `signoff/pending`. Beyond them: the whole sign-off run in
-both modes, static IR drop, the scan shift simulation through every chain, RTL freeze, the
-hand-off views (LEF, Liberty, SPEF) and the ECO on the late kit update.
+Open items stand in `signoff/pending`. Beyond them: a whole sign-off run to its
+end, better tests for six surviving mutants (runs/r06), the scan shift simulation through every
+chain, RTL freeze, the hand-off views (LEF, Liberty, SPEF) and the ECO on the late kit update.
