@@ -37,7 +37,7 @@ rests on.
 | ECO on the late kit update | signs off against the same targets | not started | open |
 
 Other results: the testbench's twelve runs pass on the RTL, and the sign-off gate simulation
-passes on the synthesized and the routed netlists (24 of 24 runs, build/signoff/lead-gatesim,
+passes on the synthesized and the routed netlists (24 of 24 runs, sign-off `gatesim` check,
 commit 4936528). The four-state reset check passes (`make xstate`).
 
 ## What is here
