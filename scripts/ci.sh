@@ -27,15 +27,16 @@ signoff_step() {
   signoff run signoff/kpd.toml --out "$out" "$@"
 }
 
-for check in ${CI_CHECKS:-model cases function synth place route early floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad equiv}; do
+for check in ${CI_CHECKS:-model cases function synth place route early layout floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad equiv}; do
   case $check in
     model)           step model python3 -m pytest -q model ;;
     cases)           step cases make check-cases ;;
-    function)        step function signoff_step build/signoff/ci-function --only lock,design,bench,mutants ;;
+    function)        step function signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants ;;
     synth)           step synth make synth ;;
     place)           step place make place ;;
     route)           step route make route ;;
     early)           step early signoff run signoff/kpd.toml --early build/flow/results/place/kpd.def --out build/signoff/ci-early ;;
+    layout)          step layout signoff_step build/signoff/ci-layout --only placement,macros,grid,routing,slack,sdc,constrained,exceptions,crossings,structure ;;
     floorplan)       step floorplan make check_floorplan ;;
     floorplan_bad)   step floorplan_bad make test_check_floorplan ;;
     utilization)     step utilization make check_utilization ;;

@@ -42,3 +42,20 @@ reason = "registers are word-aligned and no register field uses write-data bits 
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the slave decides a transfer in its setup cycle from psel and its own registered pready, so the access phase needs no penable"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.commit_ack", "u_cfg_cdc.commit_core_busy", "u_cfg_cdc.commit_pending", "u_cfg_cdc.snapshot_ack", "u_cfg_cdc.snapshot_pending"]
+reason = "request, acknowledge and busy levels of the commit and snapshot handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.shadow_width", "u_apb_regs.shadow_height", "u_apb_regs.shadow_octaves", "u_apb_regs.shadow_contrast", "u_apb_regs.shadow_edge_limit", "u_apb_regs.shadow_kernel"]
+to = ["u_cfg_cdc.stage_width", "u_cfg_cdc.stage_height", "u_cfg_cdc.stage_octaves", "u_cfg_cdc.stage_contrast", "u_cfg_cdc.stage_edge_limit", "u_cfg_cdc.stage_kernel"]
+reason = "shadow registers hold still while a commit is busy (writes are refused), and the staging copy loads only on the synchronized commit request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.snapshot_data"]
+to = ["u_apb_regs.snap_flags", "u_apb_regs.snap_frames", "u_apb_regs.snap_keypoints"]
+reason = "the held snapshot register is written once per request and copied in pclk only on the synchronized acknowledge"
