@@ -8,7 +8,7 @@ include flow/flow.mk
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/kpd.toml
 
-.PHONY: help ci model-test check-cases cases bench function check-floorplan check-floorplan-bad xstate xstate-bad
+.PHONY: help ci model-test check-cases cases bench function check-floorplan check-floorplan-bad xstate xstate-bad scan scan-bad
 
 help:
 	@echo "make ci             every CI check, ending with 'N passed, N failed'"
@@ -37,7 +37,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # project checks on the layout
 check-floorplan: check_floorplan
@@ -50,3 +50,11 @@ xstate:
 
 xstate-bad:
 	tests/xstate/run_bad.sh
+
+# scan shift through every chain of the routed netlist
+scan:
+	tools/scan_shift.sh
+
+scan-bad:
+	tests/scan/run_bad.sh --kind skip --chain 0
+	tests/scan/run_bad.sh --kind tie --chain 15

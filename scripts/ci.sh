@@ -27,7 +27,7 @@ signoff_step() {
   signoff run signoff/kpd.toml --out "$out" "$@"
 }
 
-for check in ${CI_CHECKS:-model cases function synth place route early layout floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad equiv}; do
+for check in ${CI_CHECKS:-model cases function synth place route early layout floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad scan scan_bad equiv}; do
   case $check in
     model)           step model python3 -m pytest -q model ;;
     cases)           step cases make check-cases ;;
@@ -45,6 +45,8 @@ for check in ${CI_CHECKS:-model cases function synth place route early layout fl
     hold_share_bad)  step hold_share_bad make test_check_hold_share ;;
     xstate)          step xstate make xstate ;;
     xstate_bad)      step xstate_bad make xstate-bad ;;
+    scan)            step scan make scan ;;
+    scan_bad)        step scan_bad make scan-bad ;;
     equiv)           step equiv make equiv ;;
     *)               step "$check" false ;;
   esac
