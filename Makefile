@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/signoff.mk
 
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/kpd.toml
@@ -15,7 +16,8 @@ help:
 	@echo "make model-test     the reference model's own tests"
 	@echo "make cases          regenerate tests/cases from the model"
 	@echo "make bench          testbench runs on the RTL through the sign-off command"
-	@echo "make synth | floorplan | place | picture | early"
+	@echo "make synth | floorplan | place | cts | global_route | route | gds | views | picture | early"
+	@echo "make signoff        rebuild from a clean state, then sign-off and every own check"
 
 ci:
 	scripts/ci.sh

@@ -91,8 +91,35 @@ block.
 Views
 =====
 
-The hand-off set is the GDS, the LEF abstract, Liberty timing models at the slow, typical and
-fast corners, the routed netlist, SPEF for each corner and the SDC of each mode, first for the
-frozen block and then for the ECO on the updated kit. The layout flow reaches the GDS and the
-routed netlist today (``make gds``). The make target for the full hand-off set is not written
-yet, and the block is not signed off: ``README.md`` lists what is open.
+The hand-off set is written by ``make views`` into ``build/flow/views`` from the routed
+database, and ``make check_views`` reads it back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``kpd.gds``
+     - the merged layout
+   * - ``kpd.lef``
+     - abstract: pins on Metal2 and Metal3 at the die edge, Metal1 to Metal5 blocked except the
+       keep-out and a 1 um strip along the edge, supply straps on TopMetal1 and TopMetal2
+   * - ``kpd.v``
+     - the routed netlist, with fill and tap cells, as the equivalence check proves it
+   * - ``kpd_slow.lib``, ``kpd_typ.lib``, ``kpd_fast.lib``
+     - timing models, each written in a session with only its corner's libraries loaded
+   * - ``kpd_slow.spef``, ``kpd_typ.spef``, ``kpd_fast.spef``
+     - parasitics, capacitance scaled by 1.12, 1 and 0.88 as the sign-off corners take it
+   * - ``kpd_func.sdc``, ``kpd_shift.sdc``
+     - the constraints of each mode, which source the sign-off command's ``sdc.tcl``
+   * - ``kpd.views.txt``
+     - each file with its size, SHA-256 and the command that made it
+
+The timing models are written from the func constraints without their ``set_driving_cell``
+lines, so the arcs start at an ideal input transition and the chip adds its own driver. They
+leave out the clock-crossing exceptions, and their early and late tables differ by about 2 ps,
+so the chip applies its own derates. ``check_views`` compares the slow and fast models: a
+model written with both corners loaded gives the fast view the slow minimum period, and fails
+it. The first views were written from the layout of commit 33a9897 (build/views/out): minimum
+clk period 7.38 ns slow, 3.08 ns fast, clk to ``kp_tdata[0]`` at 50 fF 3.83 ns slow, 1.55 ns fast.
+Whether a chip-level router reaches every pin of the abstract has not been tried.

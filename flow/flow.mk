@@ -1,4 +1,4 @@
-# Layout flow of kpd through placement, on the ORFS make flow
+# Layout flow of kpd, synthesis to GDS and hand-off views, on the ORFS make flow
 
 FLOW_SOURCE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 KPD_ROOT := $(abspath $(FLOW_SOURCE_DIR)/..)
@@ -147,6 +147,135 @@ gds: $(FINAL_GDS)
 $(FINAL_GDS): $(FINAL_DEF)
 	$(ORFS_MAKE) gds
 	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# Hand-off views of the routed block. Every run starts from an empty folder
+# and reads the flow's results as they stand: it never rebuilds them, and it
+# stops on a missing or empty input.
+VIEWS_DIR ?= $(FLOW_BUILD)/views
+VIEWS_BAD_DIR ?= $(VIEWS_DIR)-bad
+VIEWS_THREADS ?= $(FLOW_THREADS)
+VIEWS_TIMEOUT_S ?= 900
+VIEWS_RUN = $(VIEWS_DIR)/run
+VIEWS_CMD = $(VIEWS_RUN)/cmd
+VIEWS_STAMP = $(VIEWS_RUN)/inputs.ok
+VIEWS_ODB := $(ORFS_RESULTS)/6_final.odb
+VIEWS_RCX_RULES := $(KIT_PLATFORM_DIR)/rcx_patterns.rules
+VIEWS_MODEL_SDC = $(VIEWS_RUN)/kpd_func_model.sdc
+
+# Corners: typical only where the kit has it for the cells and every macro
+VIEW_LIBS_slow := $(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS)
+VIEW_LIBS_fast := $(KIT_CELL_FAST_LIB) $(KIT_MACRO_FAST_LIBS)
+VIEW_LIBS_typ := $(KIT_CELL_TYP_LIB) $(KIT_MACRO_TYP_LIBS)
+VIEW_CORNERS := slow fast $(if $(and $(wildcard $(KIT_CELL_TYP_LIB)),$(filter $(words $(KPD_MACROS)),$(words $(KIT_MACRO_TYP_LIBS)))),typ)
+
+# Capacitance scale of each corner's SPEF, as the sign-off extracts it: the
+# slow corner with maximum and the fast one with minimum capacitance, 12%
+# either side of the rules' nominal value, and resistance at nominal.
+VIEW_RC_SCALE_slow := 1.12
+VIEW_RC_SCALE_fast := 0.88
+VIEW_RC_SCALE_typ := 1
+
+VIEWS_SDC := $(addprefix $(KPD_ROOT)/constraints/,kpd_func.sdc kpd_shift.sdc)
+VIEWS_INPUTS = $(VIEWS_ODB) $(FINAL_GDS) $(FINAL_NETLIST) $(VIEWS_SDC) $(KIT_TECH_LEF) $(VIEWS_RCX_RULES) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBS_$(corner)))
+VIEWS_FILES := kpd.gds kpd.lef kpd.v kpd_func.sdc kpd_shift.sdc run/kpd_func_model.sdc \
+	$(foreach corner,$(VIEW_CORNERS),kpd_$(corner).lib kpd_$(corner).spef)
+
+# Commands of the views
+# The timing models see ideal input transitions: write_timing_model would
+# count the SDC's driving cell into every arc, and the chip drives the pins
+# with its own cells.
+VIEWS_MODEL_SDC_CMD = grep -v -e "^[[:space:]]*set_driving_cell" $(KPD_ROOT)/constraints/kpd_func.sdc > $(VIEWS_MODEL_SDC)
+VIEWS_LEF_CMD = env ODB_FILE=$(VIEWS_ODB) LEF_FILE=$(VIEWS_DIR)/kpd.lef \
+	$(OPENROAD_EXE) -no_init -threads $(VIEWS_THREADS) -exit $(FLOW_SOURCE_DIR)/write_abstract.tcl
+views_corner_cmd = env VIEW_CORNER=$(1) VIEW_LIB_FILES="$(VIEW_LIBS_$(1))" VIEW_RC_SCALE=$(VIEW_RC_SCALE_$(1)) \
+	ODB_FILE=$(VIEWS_ODB) TECH_LEF=$(KIT_TECH_LEF) RCX_RULES=$(VIEWS_RCX_RULES) MODEL_SDC=$(VIEWS_MODEL_SDC) \
+	SPEF_FILE=$(VIEWS_DIR)/kpd_$(1).spef LIBERTY_FILE=$(VIEWS_DIR)/kpd_$(1).lib \
+	$(OPENROAD_EXE) -no_init -threads $(VIEWS_THREADS) -exit $(FLOW_SOURCE_DIR)/write_views.tcl
+
+# Each view's command is written to run/cmd/VIEW.cmd, and that file is what
+# runs, so the manifest quotes exactly what made the view.
+views_record = mkdir -p $(dir $(VIEWS_CMD)/$(1)) && printf '%s\n' '$(strip $(2))' > $(VIEWS_CMD)/$(1).cmd
+views_tool = timeout $(VIEWS_TIMEOUT_S) sh $(VIEWS_CMD)/$(1).cmd > $(VIEWS_RUN)/$(notdir $(1)).log 2>&1 \
+	|| { tail -20 $(VIEWS_RUN)/$(notdir $(1)).log; exit 1; }; \
+	! grep -n '^\[ERROR' $(VIEWS_RUN)/$(notdir $(1)).log
+
+.PHONY: views views_inputs check_views test_check_views
+
+views: $(VIEWS_DIR)/kpd.views.txt
+	@cat $<
+
+views_inputs:
+	@status=0; \
+	for file in $(VIEWS_INPUTS); do \
+		test -s $$file || { echo "views: missing or empty input $$file"; status=1; }; \
+	done; \
+	test $(words $(KIT_MACRO_SLOW_LIBS)) -eq $(words $(KPD_MACROS)) || { echo "views: a macro has no slow Liberty"; status=1; }; \
+	test $(words $(KIT_MACRO_FAST_LIBS)) -eq $(words $(KPD_MACROS)) || { echo "views: a macro has no fast Liberty"; status=1; }; \
+	exit $$status
+
+$(VIEWS_STAMP): views_inputs
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_CMD)
+	touch $@
+
+$(VIEWS_DIR)/kpd.gds: $(VIEWS_STAMP)
+	$(call views_record,kpd.gds,cp $(FINAL_GDS) $@)
+	sh $(VIEWS_CMD)/kpd.gds.cmd
+	test -s $@
+
+$(VIEWS_DIR)/kpd.v: $(VIEWS_STAMP)
+	$(call views_record,kpd.v,cp $(FINAL_NETLIST) $@)
+	sh $(VIEWS_CMD)/kpd.v.cmd
+	test -s $@
+
+$(VIEWS_DIR)/kpd_%.sdc: $(VIEWS_STAMP)
+	$(call views_record,kpd_$*.sdc,cp $(KPD_ROOT)/constraints/kpd_$*.sdc $@)
+	sh $(VIEWS_CMD)/kpd_$*.sdc.cmd
+	test -s $@
+
+$(VIEWS_MODEL_SDC): $(VIEWS_STAMP)
+	$(call views_record,run/kpd_func_model.sdc,$(VIEWS_MODEL_SDC_CMD))
+	sh $(VIEWS_CMD)/run/kpd_func_model.sdc.cmd
+	test -s $@
+
+$(VIEWS_DIR)/kpd.lef: $(VIEWS_STAMP) $(FLOW_SOURCE_DIR)/write_abstract.tcl
+	$(call views_record,kpd.lef,$(VIEWS_LEF_CMD))
+	$(call views_tool,kpd.lef)
+	test -s $@
+
+# One session for each corner, with only that corner's libraries loaded
+$(VIEWS_DIR)/kpd_%.lib $(VIEWS_DIR)/kpd_%.spef: $(VIEWS_STAMP) $(VIEWS_MODEL_SDC) $(FLOW_SOURCE_DIR)/write_views.tcl
+	$(call views_record,kpd_$*.lib,$(call views_corner_cmd,$*))
+	cp $(VIEWS_CMD)/kpd_$*.lib.cmd $(VIEWS_CMD)/kpd_$*.spef.cmd
+	$(call views_tool,kpd_$*.lib)
+	test -s $(VIEWS_DIR)/kpd_$*.lib
+	test -s $(VIEWS_DIR)/kpd_$*.spef
+
+$(VIEWS_DIR)/kpd.views.txt: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(KPD_ROOT)/scripts/views_manifest.py
+	python3 $(KPD_ROOT)/scripts/views_manifest.py --dir $(VIEWS_DIR) --files $(VIEWS_FILES) > $@.part
+	mv $@.part $@
+
+# Checks of the views: the abstract read back, each Liberty read with its
+# pins and arcs, slow against fast, and the manifest's sizes and hashes
+views_check = env VIEWS_DIR=$(1) TECH_LEF=$(KIT_TECH_LEF) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	VIEW_RC_SCALES="$(foreach corner,$(VIEW_CORNERS),$(corner) $(VIEW_RC_SCALE_$(corner)))" \
+	KEEPOUT=$(shell sed -n 's/^export KPD_KEEPOUT *= *//p' $(FLOW_SOURCE_DIR)/config.mk) \
+	timeout $(VIEWS_TIMEOUT_S) openroad -no_init -no_splash -exit $(FLOW_SOURCE_DIR)/check_views.tcl
+
+check_views:
+	$(call views_check,$(VIEWS_DIR))
+
+# The check must fail on views whose fast model is the slow one
+test_check_views:
+	rm -rf $(VIEWS_BAD_DIR)
+	mkdir -p $(VIEWS_BAD_DIR)
+	for file in $(VIEWS_DIR)/*; do ln -s $$(realpath $$file) $(VIEWS_BAD_DIR)/; done
+	rm $(VIEWS_BAD_DIR)/kpd_fast.lib
+	cp $(VIEWS_DIR)/kpd_slow.lib $(VIEWS_BAD_DIR)/kpd_fast.lib
+	$(call views_check,$(VIEWS_BAD_DIR)) > $(VIEWS_BAD_DIR)/check.log 2>&1; \
+		status=$$?; cat $(VIEWS_BAD_DIR)/check.log; \
+		test $$status -eq 1 && grep -q '^FAIL  corners' $(VIEWS_BAD_DIR)/check.log
 
 FLOORPLAN_CHECK = python3 $(KPD_ROOT)/scripts/check_floorplan.py --config $(FLOW_SOURCE_DIR)/config.mk \
 	--netlist $(SYNTH_NETLIST) --lef $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)

@@ -27,7 +27,7 @@ signoff_step() {
   signoff run signoff/kpd.toml --out "$out" "$@"
 }
 
-for check in ${CI_CHECKS:-model cases function synth place route early layout floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad scan scan_bad equiv}; do
+for check in ${CI_CHECKS:-model cases function synth place route views views_bad early layout floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad scan scan_bad equiv}; do
   case $check in
     model)           step model python3 -m pytest -q model ;;
     cases)           step cases make check-cases ;;
@@ -35,6 +35,8 @@ for check in ${CI_CHECKS:-model cases function synth place route early layout fl
     synth)           step synth make synth ;;
     place)           step place make place ;;
     route)           step route make route ;;
+    views)           step views make views check_views ;;
+    views_bad)       step views_bad make test_check_views ;;
     early)           step early signoff run signoff/kpd.toml --early build/flow/results/place/kpd.def --out build/signoff/ci-early ;;
     layout)          step layout signoff_step build/signoff/ci-layout --only placement,macros,grid,routing,slack,sdc,constrained,exceptions,crossings,structure ;;
     floorplan)       step floorplan make check_floorplan ;;
