@@ -98,12 +98,17 @@ def halve(image):
 def cut_tiles(images, info, padding, rng):
     """Tiles of a frame, from one image per tile row. Pixels beyond the frame are padded as the ISP likes."""
     tiles = []
+    if isinstance(padding, Scene):
+        canvas = padding.render(kpd.STEP * info.tiles_x + kpd.TILE, kpd.STEP * info.tiles_y + kpd.TILE, rng)
     for tile_y in range(info.tiles_y):
         image = images[tile_y]
         for tile_x in range(info.tiles_x):
             tile = np.empty((kpd.TILE, kpd.TILE), dtype=np.int64)
             if padding == "noise":
                 tile[:] = rng.integers(0, 256, tile.shape)
+            elif isinstance(padding, Scene):
+                tile[:] = canvas[kpd.STEP * tile_y:kpd.STEP * tile_y + kpd.TILE,
+                                 kpd.STEP * tile_x:kpd.STEP * tile_x + kpd.TILE]
             elif padding == "edge":
                 rows = np.minimum(np.arange(kpd.TILE) + kpd.STEP * tile_y, info.height - 1)
                 columns = np.minimum(np.arange(kpd.TILE) + kpd.STEP * tile_x, info.width - 1)
@@ -127,6 +132,9 @@ class Frame:
     image: np.ndarray = None
     padding: object = "edge"
     row_scenes: list = None
+    # rst_n before the frame, and a frame that stops after this many tiles
+    reset: bool = False
+    cut: int = None
 
 
 @dataclass
@@ -268,11 +276,15 @@ def dark_case():
 def dense_case():
     scene = Scene(background=128, texture=(6.0, 90.0, 0.3))
     commit = settings(112, 112, contrast=4, kernels=kernel_set(0.7, 1.26))
+    small = settings(64, 64, contrast=4, kernels=kernel_set(0.7, 1.26))
+    # one-tile frames back to back, each started while the credit is short
+    turned = [Scene(background=128, texture=(6.0, 90.0, 0.4 + 0.2 * index)) for index in range(5)]
     return Case(
         "dense",
         "A fine texture that gives about 300 candidates in every tile, to back-pressure the "
-        "filters when kp_tready is throttled.",
-        [Frame(commit, scene)],
+        "filters when kp_tready is throttled. Five one-tile frames follow, the last four with no gap, "
+        "so their first slots wait for credit.",
+        [Frame(commit, scene), Frame(small, turned[0])] + [Frame(None, scene) for scene in turned[1:]],
         seed=53,
     )
 
@@ -341,6 +353,82 @@ def resets_case():
     )
 
 
+def handover_case():
+    # Kernel 0 has outer taps, which the other cases leave at 0 or 1.
+    first = settings(128, 128, octaves=2, contrast=4, kernels=kernel_set(1.3, 1.2))
+    second = settings(64, 64, contrast=50, edge_limit=120)
+    grid = [Blob(12 + 17 * i + 8 * (j % 2), 12 + 17 * j, 2.3, 60 * (-1) ** (i + j)) for i in range(7) for j in range(7)]
+    # keypoints in local row 58, the last row that the detector tests, with |DoG| near 42
+    last_row = [Blob(20, 24, 2.3, 60)] + [Blob(x, 58, 2.3, 35 * (-1) ** i) for i, x in enumerate((32, 41, 50, 58))]
+    rng = np.random.default_rng(83)
+    return Case(
+        "handover",
+        "A commit sent before the octave-1 frame of a two-octave image is taken by the octave-0 frame "
+        "that follows it with no gap. The octave-1 frame has keypoints in local row 58 whose DoG "
+        "passes the old contrast and not the new one, and the first kernel set has outer taps in "
+        "kernel 0. At full rate the last slots of one frame and the first of the next share the "
+        "pipeline.",
+        [
+            Frame(first, Scene(background=100, gradient=(0.1, 0.05), noise=0.5, blobs=grid)),
+            Frame(second, image=Scene(background=100, noise=0.5, blobs=last_row).render(64, 64, rng)),
+            Frame(None, Scene(background=100, noise=0.5, blobs=random_blobs(rng, 6, 64, 64, (1.6, 2.2), (80, 100)))),
+        ],
+        seed=83,
+    )
+
+
+def band_overflow_case():
+    # Kernels 1 and 3 pass the pixels unchanged, so every dot on a two-pixel grid is an extremum
+    # of both layer 1 and layer 2.
+    kernels = (gaussian_kernel(0.5), (1024, 0, 0, 0, 0), gaussian_kernel(0.8), (1024, 0, 0, 0, 0), gaussian_kernel(1.2))
+    commit = settings(209, 112, contrast=2, edge_limit=4095, kernels=kernels)
+    y, x = np.mgrid[0:112, 0:209]
+    image = np.where((y >= 51) & (y <= 60) & (x % 2 == 0) & (y % 2 == 0), 200, 60)
+    return Case(
+        "band_overflow",
+        "Dots on a two-pixel grid in frame rows 52 to 60 give about 145 band entries a tile, so the "
+        "band store fills in the fourth tile of row 0 and drops 82 entries, which the tile row below "
+        "reports itself. The frame is 48 x 4 + 17 pixels wide, so its last tile holds 17 columns.",
+        [Frame(commit, image=image, padding=60)],
+        seed=89,
+    )
+
+
+def beyond_edge_case():
+    # two keypoints near the left frame edge, then only the texture beyond the right edge
+    blobs = [Blob(7, 12, 1.3, 60), Blob(7, 26, 1.3, -60)]
+    commit = settings(16, 352, contrast=4, kernels=kernel_set(0.7, 1.26))
+    return Case(
+        "beyond_edge",
+        "A frame of 16 x 352 pixels whose padding beyond the right frame edge holds the dense "
+        "texture. Two keypoints near the left edge come first and fill the egress buffer, and every "
+        "later candidate is dropped, so the merger must go on dropping while its records wait on "
+        "kp_tready.",
+        [Frame(commit, Scene(background=128, blobs=blobs), padding=Scene(background=128, texture=(6.0, 90.0, 0.3)))],
+        seed=97,
+    )
+
+
+def reset_frame_case():
+    # blobs in the cores, the overlaps, the bottom band and the columns owned by tile (4, 0)
+    blobs = [
+        Blob(6, 20, 1.9, 60), Blob(30, 30, 1.9, -60), Blob(57, 14, 1.9, 60), Blob(80, 40, 1.9, -60),
+        Blob(105, 9, 1.9, 60), Blob(125, 33, 1.9, 60), Blob(150, 55, 1.9, -60), Blob(170, 26, 1.9, -60),
+        Blob(200, 44, 1.9, 60), Blob(40, 56, 1.9, 60), Blob(100, 58, 1.9, -60), Blob(201, 20, 1.9, -60),
+    ]
+    scene = Scene(background=100, gradient=(0.05, 0.1), noise=0.6, blobs=blobs)
+    small = settings(64, 64, octaves=2, contrast=6, kernels=kernel_set(1.1, 1.25))
+    return Case(
+        "reset_frame",
+        "A one-tile frame on two octaves leaves the octave count at 1. After rst_n the core must be "
+        "back on the reset configuration, and the first four tiles of the 43 x 32 tile frame of "
+        "octave 0 give its records: no end of frame, and none from the bottom band or from the columns "
+        "of tile (4, 0).",
+        [Frame(small, scene), Frame(None, scene, reset=True, cut=4)],
+        seed=101,
+    )
+
+
 CASES = [
     basic_case,
     octaves_case,
@@ -352,6 +440,10 @@ CASES = [
     band_mismatch_case,
     workload_case,
     resets_case,
+    handover_case,
+    band_overflow_case,
+    beyond_edge_case,
+    reset_frame_case,
 ]
 
 
@@ -373,7 +465,9 @@ def build(case):
     records = []
     frames = []
     tiles_total = 0
-    for frame in case.frames:
+    for position, frame in enumerate(case.frames):
+        if frame.reset:
+            model = kpd.Kpd()
         info = model.start_frame(frame.commit)
         if frame.row_scenes is not None:
             images = [scene.render(info.width, info.height, rng) for scene in frame.row_scenes]
@@ -382,12 +476,20 @@ def build(case):
         else:
             images = [frame.scene.render(info.width, info.height, rng)] * info.tiles_y
         if len(images) != info.tiles_y or any(image.shape != (info.height, info.width) for image in images):
-            raise ValueError(f"{case.name}: frame {info.index} images do not fit {info.width} x {info.height}")
+            raise ValueError(f"{case.name}: frame {position} images do not fit {info.width} x {info.height}")
         tiles = cut_tiles(images, info, frame.padding, rng)
-        frame_records = model.run_frame(tiles)
+        if frame.cut is not None:
+            tiles = tiles[:frame.cut]
+        overflows = model.merger.overflows
+        frame_records = model.run_frame(tiles, frame.cut is not None)
+        overflow = model.merger.overflows > overflows
 
-        header = (1 << 31 if frame.commit is not None else 0) | info.octave << 8
-        stimulus += [("frame", info, frame.commit is not None), header, info.tile_count * kpd.BEATS_PER_TILE]
+        header = info.octave << 8
+        header |= kpd.HEADER_COMMIT if frame.commit is not None else 0
+        header |= kpd.HEADER_RESET if frame.reset else 0
+        header |= kpd.HEADER_CUT if frame.cut is not None else 0
+        header |= kpd.HEADER_BAND_OVF if overflow else 0
+        stimulus += [("frame", position, info, frame, len(tiles), overflow), header, len(tiles) * kpd.BEATS_PER_TILE]
         if frame.commit is not None:
             stimulus += frame.commit.registers()
         for index, tile in enumerate(tiles):
@@ -395,7 +497,7 @@ def build(case):
 
         records.append(frame_records)
         frames.append(info)
-        tiles_total += info.tile_count
+        tiles_total += len(tiles)
     return Result(case, stimulus, records, frames, tiles_total)
 
 
@@ -405,10 +507,16 @@ def write_stimulus(path, result):
         handle.write(f"// case {result.case.name}: {len(result.frames)} frames, {result.tiles} tiles\n")
         for value in result.stimulus:
             if isinstance(value, tuple):
-                _, info, committed = value
-                note = (", commit sent" if committed else "") + (", takes the commit" if info.commit else "")
+                _, position, info, frame, tiles, overflow = value
+                note = (
+                    (", after rst_n" if frame.reset else "")
+                    + (", commit sent" if frame.commit is not None else "")
+                    + (", takes the commit" if info.commit else "")
+                    + (f", cut after {tiles} tiles" if frame.cut is not None else "")
+                    + (", band store overflows" if overflow else "")
+                )
                 handle.write(
-                    f"// frame {info.index}: octave {info.octave}, {info.width} x {info.height}, "
+                    f"// frame {position}: octave {info.octave}, {info.width} x {info.height}, "
                     f"{info.tiles_x} x {info.tiles_y} tiles{note}\n"
                 )
             else:
@@ -421,8 +529,9 @@ def write_expect(path, result):
         handle.write(f"// Generated by {COMMAND}, do not edit\n")
         handle.write(f"// case {result.case.name}: {count} records\n")
         handle.write(f"{count:017x}\n")
-        for info, frame in zip(result.frames, result.records):
-            handle.write(f"// frame {info.index}: {len(frame) - 1} keypoints\n")
+        for position, frame in enumerate(result.records):
+            keypoints = sum(not record.end_of_frame for record in frame)
+            handle.write(f"// frame {position}: {keypoints} keypoints\n")
             for record in frame:
                 handle.write(f"{record.word():017x}\n")
 
@@ -436,7 +545,8 @@ Test cases
 
 Each case is a stream of frames for the top-level testbench and the records that the reference
 model (``model/kpd_model.py``) expects for it. The generator builds the frames from synthetic
-scenes with fixed seeds, so a rerun gives the same files. Every case starts from reset.
+scenes with fixed seeds, so a rerun gives the same files. Every case starts from reset, and a frame
+can ask for another reset before it.
 
 .. list-table::
    :header-rows: 1
@@ -467,8 +577,10 @@ beats.
    * - Word
      - Contents
    * - header A
-     - bit 31: a commit precedes the frame. Bits 15:8: the octave that the model gives the frame
-       (for information)
+     - bit 31: a commit precedes the frame. Bit 30: ``rst_n`` precedes the frame, with no commit
+       pending. Bit 29: the frame is cut short after its beats and has no end-of-frame record
+       (only the last frame of a case). Bit 16: the band store overflows in this frame, so
+       ``BAND_OVF`` is set. Bits 15:8: the octave that the model gives the frame (for information)
    * - header B
      - number of beats in the frame, 2,048 a tile
    * - registers
@@ -520,9 +632,13 @@ def check_commits(result):
     for value in result.stimulus:
         if not isinstance(value, tuple):
             continue
-        _, info, committed = value
-        if committed and previous is not None and previous.octave == 0 and previous.tile_count < 3:
-            raise ValueError(f"{result.case.name}: commit before frame {info.index} follows a short octave-0 frame")
+        _, position, info, frame, _, _ = value
+        if frame.reset:
+            previous = None
+        if frame.commit is not None and previous is not None and previous.octave == 0 and previous.tile_count < 3:
+            raise ValueError(f"{result.case.name}: commit before frame {position} follows a short octave-0 frame")
+        if frame.cut is not None and position != len(result.frames) - 1:
+            raise ValueError(f"{result.case.name}: frame {position} is cut short but is not the last one")
         previous = info
 
 
@@ -542,7 +658,7 @@ def main():
         check_commits(result)
         write_stimulus(os.path.join(arguments.out, f"{case.name}.stim.hex"), result)
         write_expect(os.path.join(arguments.out, f"{case.name}.expect.hex"), result)
-        keypoints = sum(len(frame) - 1 for frame in result.records)
+        keypoints = sum(not record.end_of_frame for frame in result.records for record in frame)
         print(f"{case.name:12s} {len(result.frames):2d} frames {result.tiles:3d} tiles {keypoints:5d} keypoints")
         results.append(result)
     if not arguments.case:

@@ -359,6 +359,7 @@ class Merger:
         self.height = RESET_CONFIG.height
         self.tile = None
         self.band_overflow = False
+        self.overflows = 0
         self.commits = 0
         self.steps = Counter()
         self.records = []
@@ -456,6 +457,7 @@ class Merger:
                     self.steps[6] += 1
                     if len(self.band) >= self.band_capacity:
                         self.band_overflow = True
+                        self.overflows += 1
                     else:
                         self.band.append(
                             encode_band(tile.tile_y, frame_x, entry.y - 53, entry.layer, entry.polarity, entry.value)
@@ -507,12 +509,15 @@ class Kpd:
         self.frames = 0
         self.merger = Merger(band_capacity)
         self.current = None
+        self.cut = False
         self.queue = []
 
     def start_frame(self, commit=None):
         """Begin a frame. A commit waits for the first frame of octave 0."""
         if self.current is not None:
             raise RuntimeError("previous frame not finished")
+        if self.cut:
+            raise RuntimeError("a frame was cut short, so the next one needs a reset")
         if commit is not None:
             self.pending = Config.from_registers(commit.registers())
         taken = False
@@ -525,12 +530,17 @@ class Kpd:
         self.current = FrameInfo(self.frames, self.active, self.octave, width, height, tiles_x, tiles_y, taken)
         return self.current
 
-    def run_frame(self, tiles):
-        """Filter, detect and merge the tiles of the started frame, in raster order."""
+    def run_frame(self, tiles, cut=False):
+        """Filter, detect and merge the tiles of the started frame, in raster order.
+
+        A cut frame stops after the tiles given, which leaves the model mid-frame until a reset.
+        """
         info = self.current
         if info is None:
             raise RuntimeError("no frame started")
-        if len(tiles) != info.tile_count:
+        if cut and not 0 < len(tiles) < info.tile_count:
+            raise ValueError(f"frame {info.index} of {info.tile_count} tiles cut after {len(tiles)}")
+        if not cut and len(tiles) != info.tile_count:
             raise ValueError(f"frame {info.index} needs {info.tile_count} tiles, got {len(tiles)}")
 
         start = len(self.merger.records)
@@ -552,9 +562,12 @@ class Kpd:
             for word in words:
                 self.merger.take(word, staging=info.config)
 
+        self.current = None
+        if cut:
+            self.cut = True
+            return self.merger.records[start:]
         self.octave = self.octave + 1 if self.octave + 1 < info.config.octave_count() else 0
         self.frames += 1
-        self.current = None
         return self.merger.records[start:]
 
     def frame(self, tiles, commit=None):
@@ -563,6 +576,14 @@ class Kpd:
 
 
 # case files
+
+# frame header A of a stimulus file
+HEADER_COMMIT = 1 << 31
+HEADER_RESET = 1 << 30
+HEADER_CUT = 1 << 29
+HEADER_BAND_OVF = 1 << 16
+HEADER_KNOWN = HEADER_COMMIT | HEADER_RESET | HEADER_CUT | HEADER_BAND_OVF | 0xFF << 8
+
 
 def read_hex(path):
     values = []
@@ -593,22 +614,32 @@ def run_stimulus(words):
 
     (frames,) = take(1)
     records = []
-    for _ in range(frames):
+    for index in range(frames):
         header, beat_count = take(2)
-        commit = Config.from_registers(take(len(CONFIG_OFFSETS))) if header >> 31 else None
+        if header & ~HEADER_KNOWN:
+            raise ValueError(f"frame {index}: unknown header bits in {header:08x}")
+        if header & HEADER_RESET:
+            model = Kpd()
+        commit = Config.from_registers(take(len(CONFIG_OFFSETS))) if header & HEADER_COMMIT else None
         info = model.start_frame(commit)
+        cut = bool(header & HEADER_CUT)
         if (header >> 8 & 0xFF) != info.octave:
-            raise ValueError(f"frame {info.index}: header octave {header >> 8 & 0xFF}, model {info.octave}")
-        if beat_count != info.tile_count * BEATS_PER_TILE:
-            raise ValueError(f"frame {info.index}: {beat_count} beats, model expects {info.tile_count} tiles")
+            raise ValueError(f"frame {index}: header octave {header >> 8 & 0xFF}, model {info.octave}")
+        if beat_count % BEATS_PER_TILE or not (
+            beat_count < info.tile_count * BEATS_PER_TILE if cut else beat_count == info.tile_count * BEATS_PER_TILE
+        ):
+            raise ValueError(f"frame {index}: {beat_count} beats, model expects {info.tile_count} tiles")
         beats = take(beat_count)
         for number, beat in enumerate(beats):
             first = number == 0
             last = number % BEATS_PER_TILE == BEATS_PER_TILE - 1
             if beat >> 16 != (first << 1 | last):
-                raise ValueError(f"frame {info.index}: beat {number} has sideband bits {beat >> 16:02b}")
+                raise ValueError(f"frame {index}: beat {number} has sideband bits {beat >> 16:02b}")
         tiles = [beats_tile(beats[i:i + BEATS_PER_TILE]) for i in range(0, beat_count, BEATS_PER_TILE)]
-        records += model.run_frame(tiles)
+        overflows = model.merger.overflows
+        records += model.run_frame(tiles, cut)
+        if bool(header & HEADER_BAND_OVF) != (model.merger.overflows > overflows):
+            raise ValueError(f"frame {index}: header and model disagree on the band store overflow")
     if position != len(words):
         raise ValueError(f"{len(words) - position} words after the last frame")
     return records

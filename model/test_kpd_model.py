@@ -440,6 +440,67 @@ def test_commit_guard():
     gen_cases.check_commits(gen_cases.build(case))
 
 
+def stimulus_words(result):
+    return [value for value in result.stimulus if not isinstance(value, tuple)]
+
+
+def frame_headers(words):
+    """Positions of the header A words of a stimulus."""
+    positions = []
+    position = 1
+    for _ in range(words[0]):
+        positions.append(position)
+        header, beats = words[position:position + 2]
+        position += 2 + (len(kpd.CONFIG_OFFSETS) if header & kpd.HEADER_COMMIT else 0) + beats
+    return positions
+
+
+def test_reset_and_cut_frames():
+    # A frame after rst_n starts from the reset configuration at octave 0, and a cut frame ends
+    # without an end-of-frame record.
+    flat = gen_cases.Scene(background=80)
+    two = replace(settings(160, 64), octaves=2)
+    case = gen_cases.Case("cut", "", [gen_cases.Frame(two, flat), gen_cases.Frame(None, flat, reset=True, cut=2)], 1)
+    result = gen_cases.build(case)
+    gen_cases.check_commits(result)
+    assert [info.octave for info in result.frames] == [0, 0]
+    assert result.frames[1].config == kpd.RESET_CONFIG
+    assert result.tiles == 3 + 2
+    words = stimulus_words(result)
+    assert kpd.run_stimulus(words) == [record for frame in result.records for record in frame]
+    assert [r.end_of_frame for r in result.records[1]] == []
+
+    # without the reset the second frame is octave 1 of the first image
+    header = frame_headers(words)[1]
+    words[header] &= ~kpd.HEADER_RESET
+    with pytest.raises(ValueError, match="header octave"):
+        kpd.run_stimulus(words)
+
+    # nothing follows a cut frame but a reset
+    model = kpd.Kpd()
+    info = model.start_frame(two)
+    model.run_frame(blob_frame(info.width, info.height, [])[:1], cut=True)
+    with pytest.raises(RuntimeError, match="cut short"):
+        model.start_frame()
+    case.frames.append(gen_cases.Frame(None, flat))
+    with pytest.raises(RuntimeError, match="cut short"):
+        gen_cases.build(case)
+
+
+def test_stimulus_header_checks():
+    # The overflow bit must agree with the model, and unknown header bits are refused.
+    result = gen_cases.build(gen_cases.band_overflow_case())
+    words = stimulus_words(result)
+    header = frame_headers(words)[0]
+    assert words[header] & kpd.HEADER_BAND_OVF
+    kpd.run_stimulus(words)
+    for change in (kpd.HEADER_BAND_OVF, 1 << 20, kpd.HEADER_CUT):
+        bad = list(words)
+        bad[header] ^= change
+        with pytest.raises(ValueError):
+            kpd.run_stimulus(bad)
+
+
 def test_register_values():
     # Register fields keep their widths, so out-of-range values are cut as the hardware cuts them.
     values = kpd.RESET_CONFIG.registers()
@@ -518,7 +579,8 @@ def test_case_file_matches_model(path):
     records = kpd.run_stimulus(words)
     assert expected[0] == len(expected) - 1
     assert [r.word() for r in records] == expected[1:]
-    assert records[-1].end_of_frame
+    if not words[frame_headers(words)[-1]] & kpd.HEADER_CUT:
+        assert records[-1].end_of_frame
 
 
 def test_generator_is_deterministic(tmp_path):

@@ -133,6 +133,9 @@ module kpd_tb;
   int frame_beat_count [MAX_FRAMES];
   int frame_config_word [MAX_FRAMES];
   bit frame_commit [MAX_FRAMES];
+  bit frame_reset [MAX_FRAMES];
+  bit frame_cut [MAX_FRAMES];
+  bit frame_overflow [MAX_FRAMES];
   int frame_record_first [MAX_FRAMES];
   int frame_record_count [MAX_FRAMES];
 
@@ -175,11 +178,14 @@ module kpd_tb;
       int beats;
       header = stim_mem[word];
       beats = int'(stim_mem[word + 1]);
-      if (header[7:0] != 8'd0 || header[30:16] != '0 || beats <= 0 || beats % BEATS_PER_TILE != 0
-          || beat_total + beats > STIM_DEPTH)
+      if (header[7:0] != 8'd0 || header[28:17] != '0 || beats <= 0 || beats % BEATS_PER_TILE != 0
+          || beat_total + beats > STIM_DEPTH || (header[29] && frame != frame_count - 1))
         fail($sformatf("%s: bad header of frame %0d at word %0d", stim_path, frame, word));
       word += 2;
       frame_commit[frame] = header[31];
+      frame_reset[frame] = header[30];
+      frame_cut[frame] = header[29];
+      frame_overflow[frame] = header[16];
       frame_config_word[frame] = word;
       if (header[31]) word += CONFIG_REGS;
       frame_beat_first[frame] = beat_total;
@@ -207,10 +213,16 @@ module kpd_tb;
     if (expect_mem[record_total + 1] != '1)
       fail($sformatf("%s: more records than its count", expect_path));
 
-    // records of each frame end with kp_tlast
+    // records of each frame end with kp_tlast, but for a frame cut short
     record = 0;
     for (frame = 0; frame < frame_count; frame++) begin
       frame_record_first[frame] = record;
+      if (frame_cut[frame]) begin
+        for (; record < record_total; record++)
+          if (expect_mem[record][64]) fail($sformatf("%s: end of frame in the frame cut short", expect_path));
+        frame_record_count[frame] = record - frame_record_first[frame];
+        break;
+      end
       while (record < record_total && !expect_mem[record][64]) record++;
       if (record >= record_total)
         fail($sformatf("%s: frame %0d has no end-of-frame record", expect_path, frame));
@@ -307,25 +319,11 @@ module kpd_tb;
                      $signed(value[11:0]), value[64]);
   endfunction
 
-  bit reset_tile_mode = 1'b0;
-
   function automatic void take_record(logic [67:0] got);
     bit matched;
     string report;
     matched = 1'b0;
     report = "";
-    // tile (0, 0) of the reset frame size owns columns 5 to 55 and sends rows 5 to 52
-    if (reset_tile_mode) begin
-      if (got[64] || got[63])
-        fail($sformatf("end of frame after one tile with no commit since rst_n, so the reset frame size was not in use: %s",
-                       describe(got)));
-      if (got[62:60] != 3'd0 || got[59:48] < 5 || got[59:48] > 52 || got[47:36] < 5 || got[47:36] > 55
-          || !(got[35:34] inside {2'd1, 2'd2}) || got[32:12] != '0)
-        fail($sformatf("record outside tile (0, 0) of the reset frame size: %s", describe(got)));
-      records_taken++;
-      seen_keypoints++;
-      return;
-    end
     if (!candidate_live[0] && !candidate_live[1])
       fail($sformatf("record %0d not expected: got %s", records_taken, describe(got)));
     for (int c = 0; c < 2; c++) begin
@@ -409,15 +407,18 @@ module kpd_tb;
   int pclk_reset_edges = 0;
   int pclk_edges_since_release = 1000;
   bit apb_reset_done = 1'b0;
-  bit irq_seen = 1'b0;
   logic irq_previous = 1'b0;
   logic irq_previous_pclk = 1'b0;
   longint unsigned irq_rise_cycle = 0;
   longint unsigned pclk_cycle = 0;
   longint unsigned irq_rise_pclk = 0;
+  int irq_pulse = 0;
+  int irq_pulse_longest = 0;
 
   always @(posedge pclk) begin
     pclk_cycle <= pclk_cycle + 1;
+    irq_pulse = apb_reset_done && irq === 1'b1 ? irq_pulse + 1 : 0;
+    if (irq_pulse > irq_pulse_longest) irq_pulse_longest = irq_pulse;
     if (!presetn) begin
       pclk_reset_edges++;
       pclk_edges_since_release = 0;
@@ -428,10 +429,7 @@ module kpd_tb;
     if (apb_reset_done && (!presetn || pclk_edges_since_release <= 2) && apb_pready !== 1'b0)
       fail($sformatf("apb_pready is %b during presetn or %0d pclk edges after its release", apb_pready,
                      pclk_edges_since_release));
-    if (apb_reset_done && irq === 1'b1) begin
-      irq_seen = 1'b1;
-      if (!irq_previous_pclk) irq_rise_pclk = pclk_cycle;
-    end
+    if (apb_reset_done && irq === 1'b1 && !irq_previous_pclk) irq_rise_pclk = pclk_cycle;
     irq_previous_pclk = apb_reset_done && irq === 1'b1;
   end
 
@@ -652,26 +650,50 @@ module kpd_tb;
     apb_read(ADDR_SNAP_FLAGS, flags);
   endtask
 
-  task automatic check_counts(string what, logic [2:0] flags_mask = 3'b011, logic [2:0] flags_expected = 3'b000);
+  // BAND_OVF comes from the frames sent since the last snapshot or rst_n
+  bit band_overflow_expected = 1'b0;
+
+  task automatic check_counts(string what, logic [1:0] errors_expected = 2'b00);
     logic [31:0] frames;
     logic [31:0] keypoints;
     logic [31:0] flags;
+    logic [2:0] flags_expected;
+    flags_expected = {band_overflow_expected, errors_expected};
+    band_overflow_expected = 1'b0;
     snapshot(frames, keypoints, flags);
     if (frames !== seen_frames || keypoints !== seen_keypoints)
       fail($sformatf("%s: snapshot has %0d frames and %0d keypoints, the port carried %0d and %0d", what,
                      frames, keypoints, seen_frames, seen_keypoints));
-    if (flags[31:3] != '0 || (flags[2:0] & flags_mask) != flags_expected)
-      fail($sformatf("%s: SNAP_FLAGS reads %08h, expected %03b in the bits %03b", what, flags, flags_expected, flags_mask));
+    if (flags !== {29'd0, flags_expected})
+      fail($sformatf("%s: SNAP_FLAGS reads %08h, expected %08h (BAND_OVF, TILE_ERR, FRAME_ERR)", what, flags,
+                     {29'd0, flags_expected}));
   endtask
 
   // whole case
+  // A frame marked for rst_n waits for the records before it, and each such frame starts a new
+  // list of expected records.
   task automatic run_case(int first_frame = 0, int last_frame = -1);
-    int which;
+    int segment;
     if (last_frame < 0) last_frame = frame_count - 1;
-    expect_records(frame_record_first[first_frame],
-                   frame_record_first[last_frame] + frame_record_count[last_frame] - frame_record_first[first_frame]);
+    segment = first_frame;
     for (int frame = first_frame; frame <= last_frame; frame++) begin
-      if (frame_commit[frame] || frame == first_frame) begin
+      if (frame_reset[frame]) begin
+        if (frame > segment) finish_frames(segment, frame - 1);
+        poll_ctrl(0, 1'b0, 20, "no commit pending before rst_n");
+        @(posedge clk);
+        #1;
+        pulse_rst_n();
+        segment = frame;
+      end
+      if (frame == segment) begin
+        int last;
+        last = frame;
+        while (last < last_frame && !frame_reset[last + 1]) last++;
+        expect_records(frame_record_first[frame],
+                       frame_record_first[last] + frame_record_count[last] - frame_record_first[frame]);
+      end
+      if (frame_overflow[frame]) band_overflow_expected = 1'b1;
+      if (frame_commit[frame] || frame == segment) begin
         wait_beats();
         if (frame_commit[frame]) begin
           if (commit_outstanding) commit_finish(1'b1);
@@ -685,9 +707,19 @@ module kpd_tb;
         pix_end += frame_beat_count[frame];
       end
     end
+    finish_frames(segment, last_frame);
+  endtask
+
+  task automatic finish_frames(int first_frame, int last_frame);
+    int which;
     wait_beats();
     wait_records($sformatf("records of frames %0d to %0d", first_frame, last_frame), which);
     if (commit_outstanding) commit_finish(1'b1);
+    // a frame cut short must not end
+    if (frame_cut[last_frame]) begin
+      waiting_for = "quiet keypoint port after a frame cut short";
+      repeat (2 * BEATS_PER_TILE) @(posedge clk);
+    end
   endtask
 
   // stream settings
@@ -718,6 +750,7 @@ module kpd_tb;
   task automatic pulse_rst_n();
     frames_before_reset = seen_frames;
     keypoints_before_reset = seen_keypoints;
+    band_overflow_expected = 1'b0;
     rst_n = 1'b0;
     expect_nothing();
     #1;
@@ -787,6 +820,58 @@ module kpd_tb;
 
   // cases with stalls
 
+  // every case starts from reset
+  task automatic next_case(string name);
+    wait_beats();
+    poll_ctrl(0, 1'b0, 20, "no commit pending before the next case");
+    @(posedge clk);
+    #1;
+    pulse_rst_n();
+    load_case(name);
+  endtask
+
+  // back to back at full rate, so that a commit meets the last slots of the frame before it
+  task automatic test_handover();
+    next_case("handover");
+    streams_full_rate();
+    run_case();
+    check_counts("handover");
+  endtask
+
+  // The two keypoints of the case fill the egress buffer while kp_tready is low, and every later
+  // candidate is dropped, so the whole frame must still go in.
+  task automatic test_beyond_edge();
+    int which;
+    int limit;
+    next_case("beyond_edge");
+    if (frame_count != 1 || frame_record_count[0] != 3) fail("case beyond_edge must be one frame with two keypoints");
+    streams_random();
+    pix_full_rate = 1'b1;
+    kp_force_low = 1'b1;
+    expect_records(0, record_total);
+    write_config(0);
+    commit_start();
+    send_beats(frame_beat_first[0], frame_beat_count[0], 1'b0);
+    waiting_for = "the pixels of a frame with kp_tready low";
+    limit = frame_beat_count[0] + 2 * BEATS_PER_TILE;
+    for (int cycle = 0; cycle < limit && pix_index != pix_end; cycle++) @(posedge clk);
+    if (pix_index != pix_end)
+      fail($sformatf("kp_tready low with two records waiting: the input stopped at beat %0d of %0d, although every later candidate is dropped",
+                     pix_index - frame_beat_first[0], frame_beat_count[0]));
+    kp_force_low = 1'b0;
+    wait_records("records of the frame sent with kp_tready low", which);
+    commit_finish(1'b1);
+    check_counts("beyond_edge");
+  endtask
+
+  task automatic test_band_overflow();
+    next_case("band_overflow");
+    if (!frame_overflow[0]) fail("case band_overflow must overflow the band store");
+    streams_random();
+    run_case();
+    check_counts("band_overflow");
+  endtask
+
   task automatic test_case(string name);
     load_case(name);
     streams_random();
@@ -799,7 +884,7 @@ module kpd_tb;
     run_case();
     note($sformatf("pix_tready held a beat for %0d clk cycles", pix_stall_cycles));
     if (name == "dense" && pix_stall_cycles < 1000) fail("dense case: the keypoint stalls never held the pixel input");
-    check_counts(name, 3'b011);
+    check_counts(name);
   endtask
 
   // reset runs
@@ -1028,21 +1113,30 @@ module kpd_tb;
     check_counts("after rst_n during keypoint transfers");
   endtask
 
-  // after rst_n with no commit the core is back on the reset frame size
+  // after rst_n with no commit the core is back on the reset configuration
   task automatic reset_configuration_check();
-    poll_ctrl(0, 1'b0, 20, "no commit pending before the reset configuration check");
+    int cut;
+    load_case("reset_frame");
+    cut = frame_count - 1;
+    if (!frame_reset[cut] || !frame_cut[cut] || frame_commit[cut])
+      fail("case reset_frame must end with a frame cut short after rst_n");
+
+    // from configuration B, which has one octave
+    run_case(cut, cut);
+    note($sformatf("%0d tiles at the reset configuration after configuration B gave %0d keypoints",
+                   frame_beat_count[cut] / BEATS_PER_TILE, seen_keypoints));
+
+    // from octave 1 of a two-octave configuration
     @(posedge clk);
     #1;
     pulse_rst_n();
-    reset_tile_mode = 1'b1;
-    send_beats(frame_beat_first[0], frame_beat_count[0]);
-    waiting_for = "records of tile (0, 0) at the reset frame size";
-    repeat (frame_beat_count[0] + 400) @(posedge clk);
-    note($sformatf("tile (0, 0) at the reset configuration gave %0d keypoints and no end of frame", seen_keypoints));
+    run_case();
+    note($sformatf("the same tiles after a reset at octave 1 of two gave %0d keypoints", seen_keypoints));
+
     @(posedge clk);
     #1;
     pulse_rst_n();
-    reset_tile_mode = 1'b0;
+    load_resets_case();
     active_config = -1;
   endtask
 
@@ -1389,6 +1483,52 @@ module kpd_tb;
 
   // registers
 
+  // W1C writes of one IRQ_STATUS bit every second pclk cycle while its event comes. A write in the
+  // cycle of the event must leave the bit set, which shows as an irq pulse of two cycles instead
+  // of one. Odd rounds start a cycle later, so that the writes meet the event in both phases.
+  task automatic w1c_race(int bit_index, int rounds);
+    int ties;
+    int writes;
+    int which;
+    int target;
+    string name;
+    name = bit_index == 0 ? "COMMIT_DONE" : "SNAP_DONE";
+    ties = 0;
+    apb_write(ADDR_IRQ_ENABLE, 32'(1) << bit_index);
+    for (int round = 0; round < rounds; round++) begin
+      apb_write(ADDR_IRQ_STATUS, 32'h3);
+      if (bit_index == 0) begin
+        target = 1 - active_config;
+        write_config(target, 1'b1);
+        commit_start();
+        expect_records(frame_record_first[target], frame_record_count[target], config_name(target));
+        send_beats(frame_beat_first[target], frame_beat_count[target], 1'b0);
+      end else begin
+        apb_write(ADDR_CTRL, 32'h2);
+      end
+      repeat (round % 2) @(posedge pclk);
+      irq_pulse_longest = 0;
+      writes = 0;
+      while (irq_pulse_longest == 0 || irq_pulse != 0) begin
+        apb_write(ADDR_IRQ_STATUS, 32'(1) << bit_index);
+        writes++;
+        if (writes > 4000) fail($sformatf("%s never showed on irq during W1C writes to it, round %0d", name, round));
+      end
+      if (irq_pulse_longest > 2)
+        fail($sformatf("irq stayed high for %0d pclk cycles under W1C writes to %s", irq_pulse_longest, name));
+      if (irq_pulse_longest == 2) ties++;
+      if (bit_index == 0) begin
+        wait_records("records of a commit under W1C writes", which);
+        commit_finish(1'b0);
+        active_config = target;
+      end else begin
+        poll_ctrl(1, 1'b0, 50, "SNAP_BUSY to fall");
+      end
+    end
+    if (ties == 0) fail($sformatf("bench: no W1C write met %s in its cycle in %0d rounds", name, rounds));
+    note($sformatf("%s: %0d of %0d W1C rounds met the event in its cycle", name, ties, rounds));
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] frames;
@@ -1396,8 +1536,6 @@ module kpd_tb;
     logic [31:0] flags;
     logic [31:0] status;
     int which;
-    bit cleared_seen;
-    bit kept_seen;
     logic [11:0] unlisted [8] = '{12'h020, 12'h03C, 12'h0A4, 12'h0A7, 12'h0FC, 12'h10C, 12'h400, 12'hFFC};
 
     load_resets_case();
@@ -1455,6 +1593,7 @@ module kpd_tb;
     send_beats(frame_beat_first[0], frame_beat_count[0]);
     wait_records("records before the snapshot read", which);
     commit_finish(1'b1);
+    active_config = 0;
     apb_read(ADDR_SNAP_FRAMES, frames);
     apb_read(ADDR_SNAP_KEYPOINTS, keypoints);
     if (frames == seen_frames) fail("bench: counts did not move between snapshots");
@@ -1471,15 +1610,15 @@ module kpd_tb;
     expect_records(frame_record_first[0], frame_record_count[0], config_name(0));
     send_beats(frame_beat_first[0], frame_beat_count[0]);
     wait_records("records of a frame with a wrong pix_tuser", which);
-    check_counts("after a wrong pix_tuser", 3'b011, 3'b001);
+    check_counts("after a wrong pix_tuser", 2'b01);
     pix_flip_index = frame_beat_first[0] + 700;
     pix_flip_mask = 18'h1_0000;
     expect_records(frame_record_first[0], frame_record_count[0], config_name(0));
     send_beats(frame_beat_first[0], frame_beat_count[0]);
     wait_records("records of a frame with a wrong pix_tlast", which);
     pix_flip_index = -1;
-    check_counts("after a wrong pix_tlast", 3'b011, 3'b010);
-    check_counts("flags cleared by the previous snapshot", 3'b011, 3'b000);
+    check_counts("after a wrong pix_tlast", 2'b10);
+    check_counts("flags cleared by the previous snapshot");
 
     // irq follows IRQ_STATUS and IRQ_ENABLE one pclk cycle later
     apb_write(ADDR_IRQ_STATUS, 32'h3);
@@ -1502,25 +1641,9 @@ module kpd_tb;
     if (irq !== 1'b0) fail("irq not cleared one pclk cycle after the W1C write");
     apb_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after W1C");
 
-    // W1C against SNAP_DONE at every pclk cycle of a snapshot: the event wins a tie
-    cleared_seen = 1'b0;
-    kept_seen = 1'b0;
-    for (int delay = 0; delay < 16; delay++) begin
-      apb_write(ADDR_IRQ_STATUS, 32'h3);
-      repeat (2) @(posedge pclk);
-      irq_seen = 1'b0;
-      apb_write(ADDR_CTRL, 32'h2);
-      repeat (delay) @(posedge pclk);
-      apb_write(ADDR_IRQ_STATUS, 32'h2);
-      poll_ctrl(1, 1'b0, 50, "SNAP_BUSY to fall");
-      repeat (2) @(posedge pclk);
-      apb_read(ADDR_IRQ_STATUS, status);
-      if (status[1]) kept_seen = 1'b1;
-      else if (irq_seen) cleared_seen = 1'b1;
-      else fail($sformatf("W1C write %0d pclk cycles after a snapshot request lost SNAP_DONE", delay));
-    end
-    if (!cleared_seen || !kept_seen)
-      fail($sformatf("the W1C sweep did not span SNAP_DONE (kept %b, cleared %b)", kept_seen, cleared_seen));
+    // W1C writes against every IRQ_STATUS event
+    w1c_race(1, 6);
+    w1c_race(0, 6);
     apb_write(ADDR_IRQ_STATUS, 32'h3);
     apb_write(ADDR_IRQ_ENABLE, 32'h0);
 
@@ -1528,10 +1651,8 @@ module kpd_tb;
     write_config(0, 1'b1);
     apb_write(ADDR_CTRL, 32'h1);
     apb_check(ADDR_CTRL, 32'h1, "CTRL with a commit pending");
-    apb_read(ADDR_CONTRAST, data);
-    apb_write(ADDR_CONTRAST, data ^ 32'h3, 1'b1);
-    apb_check(ADDR_CONTRAST, data, "shadow after a refused write");
-    apb_write(ADDR_FRAME_SIZE, 32'h0040_0040, 1'b1);
+    for (int i = 0; i < CONFIG_REGS; i++) apb_write(config_address(i), ~shadow_model[i], 1'b1);
+    check_shadows("shadows after refused writes");
     apb_write(ADDR_CTRL, 32'h1, 1'b1);
 
     // commit and snapshot in one write: the idle one starts, the busy one is refused
@@ -1585,8 +1706,20 @@ module kpd_tb;
     power_up(test_name == "resets_clk" || test_name == "resets_apb");
     case (test_name)
       "workload": test_workload();
-      "basic", "octaves", "config", "empty_tiles", "dark", "dense", "band_sparse", "band_mismatch":
+      "basic", "octaves", "empty_tiles", "dense", "band_sparse":
         test_case(test_name);
+      "config": begin
+        test_case(test_name);
+        test_handover();
+      end
+      "dark": begin
+        test_case(test_name);
+        test_beyond_edge();
+      end
+      "band_mismatch": begin
+        test_case(test_name);
+        test_band_overflow();
+      end
       "resets_clk": test_resets_clk();
       "resets_apb": test_resets_apb();
       "registers": test_registers();
