@@ -74,5 +74,17 @@ same corner. Area is standard-cell area without macros.
      -
      - routing pass
      -
+   * - r07
+     - whole sign-off run on the r05 layout
+     - sign-off, whole (FAIL: crossings not listed)
+     - +0.542
+     - 0.000
+     - +0.182 (fast +0.052)
+     - 0 after detailed route
+     - 0 (sign-off drc)
+     - 2.298
 
-Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``.
+
+``signoff.csv`` is written by ``signoff run signoff/kpd.toml --record`` and holds the main figures
+that the sign-off's ``record`` check compares later runs with.
