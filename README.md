@@ -10,35 +10,41 @@ IHP SG13G2 at 127.5 MHz, with APB registers on a 40 MHz clock, about 117,000 log
 
 <img src="doc/images/kpd_routed.png" width="420" alt="routed kpd block">
 
-**The block is not signed off.** The first whole sign-off run on the routed layout did not
-finish (runs/r06): most checks passed, `structure` failed on unread APB inputs that are now
-listed, and `crossings` and `drc` were not reached. The ECO on the late kit update has not
-started. The table says what each figure
-rests on.
+**The block is not signed off yet.** The whole sign-off run on the routed layout (runs/r07)
+passed every check except `crossings`, which had no crossing listed. The crossings are now
+listed and pass on their own, and the rerun from a clean checkout (`make signoff`, runs/r08)
+had not ended when this was written. The ECO on the late kit update has not started.
+
+**RTL freeze.** The RTL is frozen as it stands in commit 51001b8, the last commit that changed
+`rtl/`. From here on an RTL change needs a reason from a report, a review or a failing test,
+and goes through the ECO flow once the block is signed off.
 
 ## Targets and results
 
 | Target (specification) | Limit | Result | From |
 |---|---|---|---|
-| Throughput, lane cycles per tile | at most 4,096 | 2,048 x 2 = 4,096 | `signoff --only bench`, run `test=workload`, commit 4936528 |
-| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 7.843 ns, WNS >= 0 | +0.542 ns (sign-off `slack`, partial run); flow's own report +0.698 ns | `signoff --only slack,clocks,electrical,routing,antenna,placement` on the routed DEF, build/signoff/flow2, commit 33a9897 |
-| Hold at slow and fast, 50 ps uncertainty | WNS >= 0 | +0.052 ns (sign-off, same partial run) | same |
-| Clock skew, port skew, clock slew | port registers within 300 ps; slew 150 ps | 0.195 ns skew, 0.084 ns port skew, 64 ps slew | same |
-| Router violations, antennas | none | 0, 0 | same |
-| Hold buffers | under 2% of cell area | 0.39% (1,213 buffers, 8,858 um2) | same, `make check_hold_share` |
-| Starting utilization | 62% | 61.9% | `make floorplan`, r04 in runs/ |
-| Macro clock advance (plan) | about 0.8 ns at slow | 0.813 ns slow, 0.346 ns fast | `make route`, commit 33a9897 |
-| Size | planned about 100,000 instances | 116,980 logic cells, 122,420 cells | `make synth`, r01 in runs/ |
-| Pixel input, keypoint output, APB budgets | 3.1, 3.5, 11 ns | constrained; timed only by the flow | constraints/ |
-| Static IR drop | 2% per rail | `ir` passed (2 of 2) | whole sign-off run r06, not finished, build/signoff/r05-full |
-| Setup and hold in `func` and `shift`, slow and fast | met | `slack` passed (42 of 42) | same |
-| LVS, power grid, gate simulation, RTL match | pass | passed | same |
-| Sign-off (`signoff run signoff/kpd.toml`) | SIGNOFF PASS | not finished: `structure` failed (now listed), `crossings`, `drc` not reached | runs/r06 |
+| Throughput, lane cycles per tile | at most 4,096 | 2,048 x 2 = 4,096 | sign-off `bench` and `goals`, run `test=workload`, r07 |
+| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 7.843 ns, WNS >= 0 | +0.542 ns | sign-off `slack`, r07 (build/signoff/full1) |
+| Hold at slow and fast, 50 ps uncertainty | WNS >= 0 | +0.182 ns slow, +0.052 ns fast | same |
+| Setup and hold in `shift` | met | +6.097 ns setup, +0.052 ns hold | same |
+| Clock skew, port skew, clock slew | port registers within 300 ps; slew 150 ps | 0.195 ns skew, 0.084 ns port skew, 64 ps slew | sign-off `clocks`, r07 |
+| Router violations, antennas, DRC, LVS | none | 0, 0, 0 (main and extra rules), LVS clean | sign-off `routing`, `antenna`, `drc`, `lvs`, r07 |
+| Static IR drop | 2% per rail | 0.14% (1.73 mV) | sign-off `ir`, r07 |
+| Power on the workload | not limited | 248 mW | sign-off `power`, r07 |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.4% branches | sign-off `coverage`, build/signoff/function2, commit ef0290d |
+| Mutants caught | 85% of all, 70% of control | 100%, 100% | sign-off `mutants`, same run |
+| Hold buffers | under 2% of cell area | 0.39% (1,213 buffers) | `make check_hold_share`, r05 layout |
+| Starting utilization | 62% | 61.9% | `make check_utilization`, r04 |
+| Macro clock advance (plan) | about 0.8 ns at slow | 0.813 ns slow, 0.346 ns fast | `make route`, r05 |
+| Scan chains | 16, every chain flushes | 16 chains, 16,794 flops, each passes a random stream | `make scan` on the r05 netlist |
+| Size | planned about 100,000 instances | 117,214 logic cells, 122,520 cells | sign-off `size`, r07 |
+| Pixel input, keypoint output, APB budgets | 3.1, 3.5, 11 ns | met | sign-off `slack` and `sdc`, r07 |
+| Sign-off (`signoff run signoff/kpd.toml`) | SIGNOFF PASS | FAIL in r07 on `crossings` alone; rerun r08 not finished | runs/r07 |
 | ECO on the late kit update | signs off against the same targets | not started | open |
 
-Other results: the testbench's twelve runs pass on the RTL, and the sign-off gate simulation
-passes on the synthesized and the routed netlists (24 of 24 runs, sign-off `gatesim` check,
-commit 4936528). The four-state reset check passes (`make xstate`).
+The four-state reset check passes (`make xstate`), and the equivalence check proves the routed
+netlist equal to the RTL (`make equiv`). The design has one level, so the project needs no flat
+timing script across a hierarchy.
 
 ## What is here
 
@@ -46,13 +52,13 @@ commit 4936528). The four-state reset check passes (`make xstate`).
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file, top `kpd` |
 | `model/` | the bit-exact reference model, its tests and the case generator |
-| `tests/cases/` | generated test cases (stimulus and expected records) |
+| `tests/` | generated test cases (`cases/`), the four-state and scan shift benches and their bad inputs |
 | `tb/` | the self-checking testbench, `tb/README.rst` lists its runs |
 | `constraints/` | `kpd_func.sdc` and `kpd_shift.sdc` |
 | `flow/` | the layout flow: ORFS settings and our floorplan, macro, pin, grid, scan, clock and routing scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, see `tools/README.rst` |
 | `signoff/` | the sign-off configuration, the locked limits, and `pending` |
-| `scripts/` | the project's own checks (floorplan, utilization, hold share) and CI |
+| `scripts/` | the project's own checks (floorplan, utilization, hold share, scan flop count) and CI |
 | `doc/` | `plan.rst` (the specification), `interface.rst` (ports and registers), `integration.rst`, `design_review.rst` |
 | `runs/` | the table of runs and a record of each that decided something |
 
@@ -70,15 +76,22 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's tests, checks that the generated cases are current, runs the sign-off
-command's `lock`, `design`, `bench` and `mutants` checks, synthesizes, places and routes the
-full design, runs `signoff run --early` on the placed DEF, the floorplan and utilization checks
-(each also on a bad input, which must fail), the four-state reset check (also on a broken copy
-of the RTL) and the equivalence of the last layout netlist with the RTL. It ends with a line
-`N passed, N failed`. Single steps: `make synth`, `make place`, `make route`, `make gds`,
-`make bench`, `make equiv`, `make picture`. Results go to `build/`, which is never committed.
+command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesizes, places and
+routes the full design, writes and reads back the hand-off views, runs `signoff run --early` on
+the placed DEF and the sign-off's layout checks on the routed one (placement, macros, grid,
+routing, slack, constraints, crossings, structure), then the project's own checks, each also on
+a bad input, which must fail: floorplan and chains, utilization, hold-buffer share, the
+four-state reset check, the scan shift through every chain, and the equivalence of the routed
+netlist with the RTL. It ends with a line `N passed, N failed`. Single steps: `make synth`,
+`make place`, `make route`, `make gds`, `make views`, `make bench`, `make scan`, `make equiv`,
+`make picture`. Results go to `build/`, which is never committed.
+
+`make signoff` removes the layout results, rebuilds everything from the RTL to the GDS and the
+views, and runs the whole sign-off and the project's own checks. It takes about two hours, most
+of it in the sign-off's DRC, and runs outside CI.
 
 ## Open items
 
-Open items stand in `signoff/pending`. Beyond them: a whole sign-off run to its
-end, better tests for six surviving mutants (runs/r06), the scan shift simulation through every
-chain, RTL freeze, the hand-off views (LEF, Liberty, SPEF) and the ECO on the late kit update.
+Open items stand in `signoff/pending`, which is empty. Beyond it: the whole sign-off run from
+a clean checkout (runs/r08) to its end, and the ECO on the late kit update. The sign-off does not
+check metal density, since the layout has filler cells but no metal fill.
