@@ -2,6 +2,16 @@
 Runs
 ====
 
+RTL freeze
+==========
+
+The RTL is frozen as it stands in commit 51001b8, the last commit that changed ``rtl/``. Runs
+r05 and later were made on that RTL. After the freeze an RTL change needs a reason from a report,
+a review or a failing test.
+
+Table
+=====
+
 One row per run that decided something, newest last. Timing is setup at the slow corner in
 ``func`` with 5% OCV and 0.25 ns uncertainty. Before the clock tree the clocks are ideal and the
 macro clock pins carry the planned -0.8 ns early latency. Hold is the worst hold slack at the
