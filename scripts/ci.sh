@@ -35,7 +35,7 @@ for check in ${CI_CHECKS:-model cases function synth place route views views_bad
     synth)           step synth make synth ;;
     place)           step place make place ;;
     route)           step route make route ;;
-    views)           step views make views check_views ;;
+    views)           step views make gds views check_views ;;
     views_bad)       step views_bad make test_check_views ;;
     early)           step early signoff run signoff/kpd.toml --early build/flow/results/place/kpd.def --out build/signoff/ci-early ;;
     layout)          step layout signoff_step build/signoff/ci-layout --only placement,macros,grid,routing,slack,sdc,constrained,exceptions,crossings,structure ;;
