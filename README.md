@@ -77,7 +77,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's tests, checks that the generated cases are current, runs the sign-off
 command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesizes, places and
-routes the full design, writes and reads back the hand-off views, runs `signoff run --early` on
+routes the full design, streams its GDS, writes and reads back the hand-off views, runs `signoff run --early` on
 the placed DEF and the sign-off's layout checks on the routed one (placement, macros, grid,
 routing, slack, constraints, crossings, structure), then the project's own checks, each also on
 a bad input, which must fail: floorplan and chains, utilization, hold-buffer share, the
