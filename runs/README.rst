@@ -93,8 +93,17 @@ same corner. Area is standard-cell area without macros.
      - 0 after detailed route
      - 0 (sign-off drc)
      - 2.298
+   * - r08
+     - clean rebuild by ``make signoff``, crossings listed, bench with the new tests
+     - SIGNOFF PASS
+     - +0.542
+     - 0.000
+     - +0.182 (fast +0.052)
+     - 0 after detailed route
+     - 0 (sign-off drc)
+     - 2.298
 
-Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``.
 
 ``signoff.csv`` is written by ``signoff run signoff/kpd.toml --record`` and holds the main figures
 that the sign-off's ``record`` check compares later runs with.
