@@ -10,10 +10,10 @@ IHP SG13G2 at 127.5 MHz, with APB registers on a 40 MHz clock, about 117,000 log
 
 <img src="doc/images/kpd_routed.png" width="420" alt="routed kpd block">
 
-**The block is not signed off yet.** The whole sign-off run on the routed layout (runs/r07)
-passed every check except `crossings`, which had no crossing listed. The crossings are now
-listed and pass on their own, and the rerun from a clean checkout (`make signoff`, runs/r08)
-had not ended when this was written. The ECO on the late kit update has not started.
+**Signed off.** `make signoff` rebuilt the block from a clean state and the whole sign-off run
+gave SIGNOFF PASS, with every one of the project's own checks passing (runs/r08, build/signoff/kpd,
+design inputs of commit ef0290d). The ECO on the late kit update has not landed, so the
+hand-off set of the updated kit does not exist yet.
 
 **RTL freeze.** The RTL is frozen as it stands in commit 51001b8, the last commit that changed
 `rtl/`. From here on an RTL change needs a reason from a report, a review or a failing test,
@@ -23,24 +23,24 @@ and goes through the ECO flow once the block is signed off.
 
 | Target (specification) | Limit | Result | From |
 |---|---|---|---|
-| Throughput, lane cycles per tile | at most 4,096 | 2,048 x 2 = 4,096 | sign-off `bench` and `goals`, run `test=workload`, r07 |
-| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 7.843 ns, WNS >= 0 | +0.542 ns | sign-off `slack`, r07 (build/signoff/full1) |
+| Throughput, lane cycles per tile | at most 4,096 | 2,048 x 2 = 4,096 | sign-off `bench` and `goals`, run `test=workload`, r08 |
+| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 7.843 ns, WNS >= 0 | +0.542 ns | sign-off `slack`, r08 (build/signoff/kpd) |
 | Hold at slow and fast, 50 ps uncertainty | WNS >= 0 | +0.182 ns slow, +0.052 ns fast | same |
-| Setup and hold in `shift` | met | +6.097 ns setup, +0.052 ns hold | same |
-| Clock skew, port skew, clock slew | port registers within 300 ps; slew 150 ps | 0.195 ns skew, 0.084 ns port skew, 64 ps slew | sign-off `clocks`, r07 |
-| Router violations, antennas, DRC, LVS | none | 0, 0, 0 (main and extra rules), LVS clean | sign-off `routing`, `antenna`, `drc`, `lvs`, r07 |
-| Static IR drop | 2% per rail | 0.14% (1.73 mV) | sign-off `ir`, r07 |
-| Power on the workload | not limited | 248 mW | sign-off `power`, r07 |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.4% branches | sign-off `coverage`, build/signoff/function2, commit ef0290d |
-| Mutants caught | 85% of all, 70% of control | 100%, 100% | sign-off `mutants`, same run |
-| Hold buffers | under 2% of cell area | 0.39% (1,213 buffers) | `make check_hold_share`, r05 layout |
-| Starting utilization | 62% | 61.9% | `make check_utilization`, r04 |
-| Macro clock advance (plan) | about 0.8 ns at slow | 0.813 ns slow, 0.346 ns fast | `make route`, r05 |
-| Scan chains | 16, every chain flushes | 16 chains, 16,794 flops, each passes a random stream | `make scan` on the r05 netlist |
-| Size | planned about 100,000 instances | 117,214 logic cells, 122,520 cells | sign-off `size`, r07 |
-| Pixel input, keypoint output, APB budgets | 3.1, 3.5, 11 ns | met | sign-off `slack` and `sdc`, r07 |
-| Sign-off (`signoff run signoff/kpd.toml`) | SIGNOFF PASS | FAIL in r07 on `crossings` alone; rerun r08 not finished | runs/r07 |
-| ECO on the late kit update | signs off against the same targets | not started | open |
+| Setup and hold in `shift` | met | +6.097 ns setup, +0.052 ns hold (fast) | same |
+| Clock skew, port skew, clock slew | port registers within 300 ps; slew 150 ps | 0.195 ns skew, 0.084 ns port skew, 64 ps slew | sign-off `clocks`, r08 |
+| Router violations, antennas, DRC, LVS | none | 0, 0, 0 (main and extra rules), LVS clean | sign-off `routing`, `antenna`, `drc`, `lvs`, r08 |
+| Static IR drop | 2% per rail | 0.14% (1.73 mV) | sign-off `ir`, r08 |
+| Power on the workload | not limited | 248 mW | sign-off `power`, r08 |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.4% branches | sign-off `coverage`, r08 |
+| Mutants caught | 85% of all, 70% of control | 100%, 100% | sign-off `mutants`, r08 |
+| Hold buffers | under 2% of cell area | 0.39% (1,213 buffers) | `make check_hold_share`, r08 |
+| Starting utilization | 62% | 61.9% | `make check_utilization`, r08 |
+| Macro clock advance (plan) | about 0.8 ns at slow | 0.813 ns slow, 0.346 ns fast | flow report of `make route`, r08 |
+| Scan chains | 16, every chain flushes | 16 chains, 16,794 flops, each passes a random stream | `make scan`, r08 |
+| Size | planned about 100,000 instances | 117,214 logic cells, 122,520 cells | sign-off `size`, r08 |
+| Pixel input, keypoint output, APB budgets | 3.1, 3.5, 11 ns | met | sign-off `slack` and `sdc`, r08 |
+| Sign-off (`signoff run signoff/kpd.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | runs/r08 |
+| ECO on the late kit update | signs off against the same targets | not landed | open |
 
 The four-state reset check passes (`make xstate`), and the equivalence check proves the routed
 netlist equal to the RTL (`make equiv`). The design has one level, so the project needs no flat
@@ -92,6 +92,7 @@ of it in the sign-off's DRC, and runs outside CI.
 
 ## Open items
 
-Open items stand in `signoff/pending`, which is empty. Beyond it: the whole sign-off run from
-a clean checkout (runs/r08) to its end, and the ECO on the late kit update. The sign-off does not
-check metal density, since the layout has filler cells but no metal fill.
+`signoff/pending` is empty. Open beyond it: the ECO on the late kit update and its hand-off
+set. The sign-off does not check metal density, since the layout has filler cells and no metal
+fill, and the `rtl` check rests on random cycles for 2,628 of its 54,752 compare points (the
+horizontal filters' products), as runs/r08 says.
