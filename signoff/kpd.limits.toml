@@ -90,3 +90,9 @@ load_ff = 50
 figure = "lane_cycles_per_tile"
 value = "bench_tile_cycles * bench_lanes"
 max = 4096
+
+# Outline at RTL freeze: the 62% starting utilization of the first synthesis
+# gives a 2,776 x 2,011 um die; the ECO keeps it.
+[[goal]]
+figure = "die_area_um2"
+max = 5600000
