@@ -13,5 +13,10 @@ export OPENROAD_EXE ?= $(shell command -v laypnr)
 export OPENSTA_EXE ?= $(shell command -v sta)
 export YOSYS_EXE ?= $(shell command -v yosys)
 
+# ECO repairs in laypnr: no cell moves or rebuilt logic cones, and no hold
+# padding at ends that already meet the margin, so that only repaired cells change
+ECO_SETUP_REPAIR_ARGS ?= -skip_remap -skip_cell_moves -skip_placing_again
+ECO_HOLD_REPAIR_ARGS ?= -hold_missed_only -skip_cell_moves -skip_placing_again
+
 # Equivalence: eqcheck, on a reference that gatesyn writes
 include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/equiv.mk
