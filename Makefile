@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include flow/signoff.mk
 
 PYTHON ?= python3
@@ -17,6 +18,7 @@ help:
 	@echo "make cases          regenerate tests/cases from the model"
 	@echo "make bench          testbench runs on the RTL through the sign-off command"
 	@echo "make synth | floorplan | place | cts | global_route | route | gds | views | picture | early"
+	@echo "make eco | eco_gds  the late kit update's ECO on the frozen database, and its GDS"
 	@echo "make signoff        rebuild from a clean state, then sign-off and every own check"
 
 ci:

@@ -1,12 +1,13 @@
 # Sign-off of kpd from a clean state: the layout flow, the hand-off views,
-# the sign-off run and the project's own checks
+# the ECO of the late kit update, the sign-off runs and the project's own checks
 
 SIGNOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SIGNOFF_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/kpd
-SIGNOFF_STAGES = synth place cts global_route route gds views
-SIGNOFF_CHECKS = check_floorplan check_utilization check_hold_share check_views xstate scan equiv
+SIGNOFF_STAGES = synth place cts global_route route gds views eco eco_gds
+SIGNOFF_CHECKS = check_floorplan check_utilization check_hold_share check_views xstate scan equiv \
+	check_eco_kit check_eco_cells check_eco_macros eco_signoff_run
 
 # The sign-off reads the layout from its variable, so it follows FLOW_BUILD.
 SIGNOFF_LAYOUT = $(patsubst $(SIGNOFF_ROOT)/%,%,$(abspath $(FLOW_BUILD)))
@@ -17,7 +18,7 @@ SIGNOFF_LAYOUT = $(patsubst $(SIGNOFF_ROOT)/%,%,$(abspath $(FLOW_BUILD)))
 # go in a second one with -k, so that every check runs and reports even after
 # a failure, and the target still fails at the end.
 signoff:
-	rm -rf $(FLOW_BUILD)
+	rm -rf $(FLOW_BUILD) $(ECO_BUILD)
 	$(MAKE) -j1 -C $(SIGNOFF_ROOT) -f $(SIGNOFF_MAKEFILE) $(SIGNOFF_STAGES)
 	$(MAKE) -j1 -k -C $(SIGNOFF_ROOT) -f $(SIGNOFF_MAKEFILE) signoff_run $(SIGNOFF_CHECKS)
 

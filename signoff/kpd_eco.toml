@@ -1,0 +1,110 @@
+# Sign-off configuration of the kpd block after the late kit update (ECO)
+include = "signoff/kpd.limits.toml"
+design = "design.json"
+
+[vars]
+eco = "build/eco"
+layout = "build/flow"
+
+# The RTL is unchanged, so synthesis is the frozen design's
+[files]
+synth = "$layout/results/synth/kpd.v"
+def = "$eco/results/final/kpd.def"
+gds = "$eco/results/final/kpd.gds"
+
+# Updated kit: the technology LEF with the new capacitance
+[platform]
+lef = ["$eco/platform/lef/sg13g2_tech.lef", "$eco/platform/lef/sg13g2_stdcell.lef"]
+
+# The updated rules keep the kit's file name, because the sign-off spreads
+# capacitance by 12% at the slow and fast corners only for rules of that name.
+[[corner]]
+name = "slow_1p08V_125C"
+rcx = "$eco/platform/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+rcx = "$eco/platform/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+rcx = "$eco/platform/IHP_rcx_patterns.rules"
+
+# Logic, placement and the netlist change by design: each four-input gate
+# becomes two cells, and the larger inverters and buffers are legalized
+# around their old places.
+[frozen]
+start = "$layout/results/final/kpd.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["clkbuf_*"]
+reason = "the clock tree's single-drive inverters and buffers are swapped for the next drive and may shift by a few sites; its sinks, structure and other cells must stay"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kpd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kpd_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned and no register field uses write-data bits 15:12 or 31:28 (doc/interface.rst)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave decides a transfer in its setup cycle from psel and its own registered pready, so the access phase needs no penable"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.commit_ack", "u_cfg_cdc.commit_core_busy", "u_cfg_cdc.commit_pending", "u_cfg_cdc.snapshot_ack", "u_cfg_cdc.snapshot_pending"]
+reason = "request, acknowledge and busy levels of the commit and snapshot handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.shadow_width", "u_apb_regs.shadow_height", "u_apb_regs.shadow_octaves", "u_apb_regs.shadow_contrast", "u_apb_regs.shadow_edge_limit", "u_apb_regs.shadow_kernel"]
+to = ["u_cfg_cdc.stage_width", "u_cfg_cdc.stage_height", "u_cfg_cdc.stage_octaves", "u_cfg_cdc.stage_contrast", "u_cfg_cdc.stage_edge_limit", "u_cfg_cdc.stage_kernel"]
+reason = "shadow registers hold still while a commit is busy (writes are refused), and the staging copy loads only on the synchronized commit request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.snapshot_data"]
+to = ["u_apb_regs.snap_flags", "u_apb_regs.snap_frames", "u_apb_regs.snap_keypoints"]
+reason = "the held snapshot register is written once per request and copied in pclk only on the synchronized acknowledge"
+
+# Targets of the ECO, against the frozen block's sign-off (runs/r08):
+# the swaps to the next drive and the split gates may cost area and power,
+# but not more than 5%, and the updated parasitics may take at most half of
+# the slow corner's setup margin (+0.542 ns frozen).
+[[goal]]
+figure = "cell_area_um2"
+max = 2413000
+
+[[goal]]
+figure = "power_mw"
+max = 260
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.27
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.02
