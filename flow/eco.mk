@@ -159,7 +159,8 @@ ECO_SIGNOFF_OUT ?= build/signoff/kpd_eco
 
 eco_signoff_run:
 	cd $(KPD_ROOT) && signoff run signoff/kpd_eco.toml -D eco=$(ECO_LAYOUT) -D layout=$(ECO_FROZEN_LAYOUT) \
-		-j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT)
+		-j $(SIGNOFF_THREADS) $(SIGNOFF_RELEASE) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1; \
+		status=$$?; tail -n 45 $(ECO_SIGNOFF_OUT).log; exit $$status
 
 # Own checks on the ECO's layout and netlist, as on the frozen block's
 .PHONY: check_eco_hold_share test_check_eco_hold_share eco_scan eco_scan_bad eco_equiv eco_layout

@@ -27,7 +27,7 @@ signoff_step() {
   signoff run signoff/kpd.toml --out "$out" "$@"
 }
 
-for check in ${CI_CHECKS:-model cases function synth place route views views_bad early layout floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad scan scan_bad equiv}; do
+for check in ${CI_CHECKS:-model cases function synth place route views views_bad early layout floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad scan scan_bad equiv eco eco_kit eco_kit_bad eco_cells eco_cells_bad eco_macros eco_macros_bad eco_hold_share eco_hold_share_bad eco_scan eco_scan_bad eco_layout eco_equiv}; do
   case $check in
     model)           step model python3 -m pytest -q model ;;
     cases)           step cases make check-cases ;;
@@ -50,6 +50,19 @@ for check in ${CI_CHECKS:-model cases function synth place route views views_bad
     scan)            step scan make scan ;;
     scan_bad)        step scan_bad make scan-bad ;;
     equiv)           step equiv make equiv ;;
+    eco)             step eco make eco_platform eco eco_gds ;;
+    eco_kit)         step eco_kit make check_eco_kit ;;
+    eco_kit_bad)     step eco_kit_bad make test_check_eco_kit ;;
+    eco_cells)       step eco_cells make check_eco_cells ;;
+    eco_cells_bad)   step eco_cells_bad make test_check_eco_cells ;;
+    eco_macros)      step eco_macros make check_eco_macros ;;
+    eco_macros_bad)  step eco_macros_bad make test_check_eco_macros ;;
+    eco_hold_share)  step eco_hold_share make check_eco_hold_share ;;
+    eco_hold_share_bad) step eco_hold_share_bad make test_check_eco_hold_share ;;
+    eco_scan)        step eco_scan make eco_scan ;;
+    eco_scan_bad)    step eco_scan_bad make eco_scan_bad ;;
+    eco_layout)      step eco_layout make eco_layout ECO_LAYOUT_OUT=build/signoff/ci-eco-layout ;;
+    eco_equiv)       step eco_equiv make eco_equiv ;;
     *)               step "$check" false ;;
   esac
 done
