@@ -20,3 +20,7 @@ ECO_HOLD_REPAIR_ARGS ?= -hold_missed_only -skip_cell_moves -skip_placing_again
 
 # Equivalence: eqcheck, on a reference that gatesyn writes
 include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/equiv.mk
+
+# Wiring check after routing: a Tcl file that the layout scripts source, and
+# that sets wiring_faults to the count of opens and dead ends
+WIRING_CHECK_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/wiring_check.tcl
