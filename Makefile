@@ -5,6 +5,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/route_trial.mk
 include flow/signoff.mk
 
 PYTHON ?= python3
