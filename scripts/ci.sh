@@ -27,7 +27,7 @@ signoff_step() {
   signoff run signoff/kpd.toml --out "$out" "$@"
 }
 
-for check in ${CI_CHECKS:-model cases function synth place route views views_bad early layout floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad scan scan_bad equiv eco eco_kit eco_kit_bad eco_cells eco_cells_bad eco_macros eco_macros_bad eco_hold_share eco_hold_share_bad eco_scan eco_scan_bad eco_layout eco_equiv}; do
+for check in ${CI_CHECKS:-model cases function synth place route views views_bad route_trial route_trial_bad early layout floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad scan scan_bad equiv eco eco_kit eco_kit_bad eco_cells eco_cells_bad eco_macros eco_macros_bad eco_hold_share eco_hold_share_bad eco_scan eco_scan_bad eco_layout eco_equiv}; do
   case $check in
     model)           step model python3 -m pytest -q model ;;
     cases)           step cases make check-cases ;;
@@ -37,6 +37,8 @@ for check in ${CI_CHECKS:-model cases function synth place route views views_bad
     route)           step route make route ;;
     views)           step views make gds views check_views ;;
     views_bad)       step views_bad make test_check_views ;;
+    route_trial)     step route_trial make route_trial ;;
+    route_trial_bad) step route_trial_bad make test_route_trial ;;
     early)           step early signoff run signoff/kpd.toml --early build/flow/results/place/kpd.def --out build/signoff/ci-early ;;
     layout)          step layout signoff_step build/signoff/ci-layout --only placement,macros,grid,routing,slack,sdc,constrained,exceptions,crossings,structure ;;
     floorplan)       step floorplan make check_floorplan ;;
