@@ -48,8 +48,8 @@ if {[llength [$block getGlobalConnects]] == 0} {
 # capacitance spread in the unit line. The platform's RC script writes its
 # own via resistance into the database, so extraction gets the LEF's back
 # first, and the estimate gets the script's again after it.
-proc extracted_timing {label} {
-  set lef [open $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
+proc extracted_timing {label platform} {
+  set lef [open $platform/lef/sg13g2_tech.lef]
   set layer NULL
   while {[gets $lef line] >= 0} {
     if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
@@ -63,7 +63,7 @@ proc extracted_timing {label} {
   close $lef
 
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set raw $::reports/$label.spef
   write_spef $raw
   foreach {corner scale} $::env(ECO_RC_SCALES) {
@@ -86,7 +86,7 @@ proc extracted_timing {label} {
     file delete $::reports/$label.$corner.spef
   }
   file delete $raw
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $platform/setRC.tcl
 }
 
 proc count_masters {names} {
@@ -227,9 +227,32 @@ proc classes {stage parasitics {routed 0}} {
   foreach check {max_slew max_capacitance max_fanout} {
     report_check_types -$check -violators -digits 3 > $::reports/$stage.$check.rpt
   }
+  macro_slacks $stage $parasitics
   set paths $::reports/$stage.timing.txt
   report_checks -path_delay max -scene slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $paths
   report_checks -path_delay min -scene fast -group_path_count 5 -digits 3 >> $paths
+}
+
+# Setup at slow on the macro paths, where the added wire capacitance was
+# expected to bite first: reads into registers, the tile buffers' reads with
+# their fan-out to both lanes, and writes into the macros
+proc worst_path_slack {args} {
+  set ends [find_timing_paths -path_delay max -scene slow -group_path_count 1 {*}$args]
+  if {[llength $ends] == 0} {
+    utl::error ECO 9 "No timed path $args."
+  }
+  format %.3f [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+proc macro_slacks {stage parasitics} {
+  set macros [get_cells [lmap inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    $inst getName
+  }]]
+  set tile_buffers [get_cells {u_tile_sched.u_tile_buf0.u_macro u_tile_sched.u_tile_buf1.u_macro}]
+  class_row $stage $parasitics macro_read_wns_slow [worst_path_slack -from $macros]
+  class_row $stage $parasitics tile_buffer_read_wns_slow [worst_path_slack -from $tile_buffers]
+  class_row $stage $parasitics macro_write_wns_slow [worst_path_slack -to $macros]
 }
 
 # Writes the database of a finished stage, from which a later look can start
@@ -238,8 +261,13 @@ proc checkpoint {name} {
   figure checkpoint_$name $::results/eco_$name.odb
 }
 
+# The frozen database on the kit as it was, then on the updated kit
+timed timing_frozen {
+  extracted_timing frozen $::env(KIT_PLATFORM_DIR)
+  classes frozen kit_extracted 1
+}
 timed timing_before {
-  extracted_timing before
+  extracted_timing before $::env(PLATFORM_DIR)
   classes start extracted 1
 }
 
@@ -387,7 +415,7 @@ timed fill {
 }
 
 timed timing_after {
-  extracted_timing after
+  extracted_timing after $::env(PLATFORM_DIR)
   classes route extracted 1
   class_row route extracted router_violations [count_violations $reports/eco_route_drc.rpt]
   checkpoint 3_route
