@@ -2,6 +2,7 @@
 set views $::env(VIEWS_DIR)
 set corners $::env(VIEW_CORNERS)
 array set rc_scale $::env(VIEW_RC_SCALES)
+set modes $::env(VIEWS_MODES)
 set keepout $::env(KEEPOUT)
 set failures 0
 
@@ -14,14 +15,71 @@ proc result {passed name detail} {
   }
 }
 
+# Ends the check early, once the timing sessions have ended too
+proc stop {} {
+  if {[info exists ::sessions]} {
+    foreach channel [dict values $::sessions] {
+      if {$channel ne ""} {
+        catch {close $channel}
+      }
+    }
+  }
+  puts "views: $::failures checks failed"
+  exit 1
+}
+
+set expected {kpd.gds kpd.lef kpd.v}
+foreach mode $modes {
+  lappend expected kpd_$mode.sdc
+}
+foreach corner $corners {
+  lappend expected kpd_$corner.lib kpd_$corner.spef
+}
+
+if {![info exists ::env(VIEW_CHECK_CORNER)]} {
+  # Every view present and not empty
+  set absent [lmap name [concat $expected kpd.views.txt] {
+    expr {[file isfile $views/$name] && [file size $views/$name] > 0 ? [continue] : $name}
+  }]
+  result [expr {[llength $absent] == 0}] files \
+    "[llength $expected] views and the manifest, missing or empty: [expr {[llength $absent] ? $absent : {none}}]"
+
+  # Timing sessions of each mode's constraints, started now and read at the end
+  # Each mode is timed twice at one corner: under the project's SDC with the
+  # helper, as the sign-off reads it, and under the hand-off SDC in a plain
+  # session of the timing tool.
+  set check_dir $::env(CHECK_DIR)
+  set sdc_corner $::env(SDC_CORNER)
+  set timing_tool [expr {[info exists ::env(OPENSTA_EXE)] ? $::env(OPENSTA_EXE) : ""}]
+  file delete -force $check_dir
+  file mkdir $check_dir
+  set sessions {}
+  foreach mode $modes {
+    foreach kind {project handoff} {
+      set sdc [expr {$kind eq "project" ? "$::env(PROJECT_SDC_DIR)/kpd_$mode.sdc" : "$views/kpd_$mode.sdc"}]
+      set command [list env SDC_KIND=$kind SDC_FILE=$sdc SDC_OUT=$check_dir/$mode.$kind.sdc \
+        SDC_LIB_FILES=$::env(SDC_LIB_FILES) NETLIST_FILE=$views/kpd.v SPEF_FILE=$views/kpd_$sdc_corner.spef \
+        timeout $::env(VIEWS_TIMEOUT_S) $timing_tool -no_init -exit [file dirname [file normalize [info script]]]/check_views_sdc.tcl \
+        2>@1]
+      if {$timing_tool eq "" || [catch {open |$command r} channel]} {
+        set channel ""
+      }
+      dict set sessions $mode,$kind $channel
+    }
+  }
+}
+
 # Abstract read back
+if {![file isfile $views/kpd.lef] || [file size $views/kpd.lef] == 0} {
+  result 0 lef "no abstract to read"
+  stop
+}
 read_lef $::env(TECH_LEF)
 read_lef $views/kpd.lef
 set master [[ord::get_db] findMaster kpd]
 if {$master eq "NULL"} {
   result 0 lef "no macro kpd in kpd.lef"
-  puts "views: $failures checks failed"
-  exit 1
+  stop
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set width [$master getWidth]
@@ -179,10 +237,6 @@ result [expr {[llength $blocked] == 0}] lef "obstructions on [lsort [dict keys $
 result [expr {$keepout_shapes == 0}] lef "$keepout_shapes shapes in the ${keepout} um keep-out at the north-east corner"
 
 # Manifest: every view listed, with its size and hash
-set expected {kpd.gds kpd.lef kpd.v kpd_func.sdc kpd_shift.sdc}
-foreach corner $corners {
-  lappend expected kpd_$corner.lib kpd_$corner.spef
-}
 set listed {}
 if {![file readable $views/kpd.views.txt]} {
   result 0 manifest "no $views/kpd.views.txt"
@@ -286,6 +340,206 @@ foreach corner $corners {
   set passed [expr {$design eq "kpd" && $capacitance ne "" && $resistance ne "" &&
     $capacitance == $rc_scale($corner) && $resistance == 1}]
   result $passed spef "$corner: design '$design', capacitance unit $capacitance pF, resistance unit $resistance ohm"
+}
+
+# Wire capacitance against the frozen set
+# Views of a changed kit must carry its extraction rules: the total wire
+# capacitance of each corner's SPEF, in picofarads, lies within the bounds
+# above the frozen set's at the same corner.
+proc total_capacitance {path} {
+  if {![file readable $path]} {
+    return ""
+  }
+  set script {
+    /^\*C_UNIT/ { unit = $2; kind = $3 }
+    /^\*D_NET/ { total += $3; nets += 1 }
+    END { if (kind == "PF" && nets > 0) printf "%.6f\n", total * unit }
+  }
+  if {[catch {exec awk $script $path} total] || ![string is double -strict $total]} {
+    return ""
+  }
+  return $total
+}
+
+if {[info exists ::env(FROZEN_VIEWS_DIR)]} {
+  lassign $::env(CAPACITANCE_RATIO) low high
+  foreach corner $corners {
+    set own [total_capacitance $views/kpd_$corner.spef]
+    set frozen [total_capacitance $::env(FROZEN_VIEWS_DIR)/kpd_$corner.spef]
+    if {$own eq "" || $frozen eq "" || $frozen <= 0} {
+      result 0 capacitance "$corner: no total in kpd_$corner.spef of this set ('$own') or of $::env(FROZEN_VIEWS_DIR) ('$frozen')"
+      continue
+    }
+    set ratio [expr {$own / $frozen}]
+    result [expr {$ratio >= $low && $ratio <= $high}] capacitance \
+      [format "%s: %.1f pF against the frozen %.1f pF, ratio %.4f, bounds %s to %s" $corner $own $frozen $ratio $low $high]
+  }
+}
+
+# Hand-off SDC of each mode
+# As text: no line that sources a file or calls the helper
+foreach mode $modes {
+  set path $views/kpd_$mode.sdc
+  if {![file readable $path]} {
+    result 0 sdc "$mode: no kpd_$mode.sdc"
+    continue
+  }
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set bad {}
+  set number 0
+  foreach line [split $text \n] {
+    incr number
+    set line [string trim $line]
+    if {[string match "#*" $line]} continue
+    if {[lindex [split $line] 0] eq "source" || [regexp {at_mean_arrival|mean_clock_arrival|clock_arrival|sdc\.tcl} $line]} {
+      lappend bad "line $number: $line"
+    }
+  }
+  result [expr {[llength $bad] == 0}] sdc \
+    "$mode: plain SDC, lines that source a file or call the helper: [expr {[llength $bad] ? [lrange $bad 0 2] : {none}}]"
+}
+
+# The sessions' figures, and their constraints as the timing tool wrote them
+proc session {mode kind} {
+  set channel [dict get $::sessions $mode,$kind]
+  set log $::check_dir/$mode.$kind.log
+  if {$channel eq ""} {
+    return [list 0 "could not start the timing tool '$::timing_tool'" {}]
+  }
+  set text [read $channel]
+  set failed [catch {close $channel}]
+  set stream [open $log w]
+  puts -nonewline $stream $text
+  close $stream
+  set lines [split [string trim $text] \n]
+  if {$failed} {
+    return [list 0 "the $kind session failed: [lindex $lines end] (log $log)" {}]
+  }
+  set figures {}
+  foreach line $lines {
+    if {[regexp {^figure clocks (.*)$} $line -> names]} {
+      dict set figures clocks $names
+    } elseif {[regexp {^figure (slack_\S+) (\S+)$} $line -> item value]} {
+      dict set figures $item $value
+    } elseif {[regexp {^figure reference (\S+) (\S+) (\S+)$} $line -> clock pin arrival]} {
+      dict lappend figures reference,$clock [list $pin $arrival]
+    }
+  }
+  return [list 1 "" $figures]
+}
+
+proc written_constraints {path} {
+  set lines {}
+  if {![file readable $path]} {
+    return $lines
+  }
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  foreach line [split [regsub -all {\\\n\s*} $text " "] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line]} continue
+    lappend lines [regsub -all {\-reference_pin \[get_pins \{[^\}]*\}\]} $line {-reference_pin REFERENCE}]
+  }
+  return $lines
+}
+
+proc delay_ports {lines command} {
+  set ports {}
+  foreach line $lines {
+    if {[lindex [split $line] 0] eq $command && [regexp {\[get_ports \{([^\}]*)\}\]\s*$} $line -> names]} {
+      lappend ports {*}$names
+    }
+  }
+  return [lsort -unique $ports]
+}
+
+if {[info exists sessions]} {
+  set tolerance $::env(SDC_TOLERANCE_NS)
+  foreach mode $modes {
+    set found {}
+    set broken 0
+    foreach kind {project handoff} {
+      lassign [session $mode $kind] ok message figures
+      if {!$ok} {
+        result 0 sdc "$mode: $message"
+        set broken 1
+      }
+      dict set found $kind $figures
+    }
+    if {$broken} continue
+    set project [dict get $found project]
+    set handoff [dict get $found handoff]
+
+    # Clocks, constrained ports and every other constraint
+    set project_lines [written_constraints $check_dir/$mode.project.sdc]
+    set handoff_lines [written_constraints $check_dir/$mode.handoff.sdc]
+    set counts {}
+    foreach line $project_lines { dict incr counts $line 1 }
+    foreach line $handoff_lines { dict incr counts $line -1 }
+    set differ [dict size [dict filter $counts value {[1-9]*}]]
+    incr differ [dict size [dict filter $counts value {-*}]]
+    set clocks [expr {[dict exists $project clocks] ? [dict get $project clocks] : "none"}]
+    set ports {}
+    foreach lines [list $project_lines $handoff_lines] {
+      lappend ports [llength [delay_ports $lines set_input_delay]] [llength [delay_ports $lines set_output_delay]]
+    }
+    lassign $ports project_inputs project_outputs handoff_inputs handoff_outputs
+    set passed [expr {[llength $project_lines] > 0 && $differ == 0 && $project_inputs > 0 && $project_outputs > 0 &&
+      $project_inputs == $handoff_inputs && $project_outputs == $handoff_outputs &&
+      [dict exists $handoff clocks] && $clocks ne "" && [dict get $handoff clocks] eq $clocks}]
+    result $passed sdc "$mode: clocks $clocks, $project_inputs inputs and $project_outputs outputs with port delays\
+      (hand-off $handoff_inputs and $handoff_outputs), $differ of [llength $project_lines] constraints differ beside the reference pins"
+
+    # Worst slack
+    set slacks {}
+    set passed 1
+    foreach side {max min} {
+      foreach figures [list $project $handoff] {
+        if {![dict exists $figures slack_$side] || ![string is double -strict [dict get $figures slack_$side]]} {
+          set passed 0
+          lappend slacks none
+        } else {
+          lappend slacks [dict get $figures slack_$side]
+        }
+      }
+    }
+    lassign $slacks setup_project setup_handoff hold_project hold_handoff
+    if {$passed} {
+      set passed [expr {abs($setup_project - $setup_handoff) <= $tolerance && abs($hold_project - $hold_handoff) <= $tolerance}]
+    }
+    result $passed sdc "$mode: worst setup slack $setup_project ns with the helper, $setup_handoff ns handed off,\
+      hold $hold_project and $hold_handoff ns ($sdc_corner, within $tolerance ns)"
+
+    # Reference pins: one register for each clock, with the clock arriving
+    # there when the helper's own register sees it
+    foreach clock $clocks {
+      set pins {}
+      foreach figures [list $project $handoff] {
+        lappend pins [expr {[dict exists $figures reference,$clock] ? [dict get $figures reference,$clock] : {}}]
+      }
+      lassign $pins project_pins handoff_pins
+      if {[llength $project_pins] != 1 || [llength $handoff_pins] != 1} {
+        result 0 sdc "$mode: $clock counts from [llength $project_pins] reference pins with the helper and [llength $handoff_pins] handed off"
+        continue
+      }
+      lassign [lindex $project_pins 0] project_pin project_arrival
+      lassign [lindex $handoff_pins 0] handoff_pin handoff_arrival
+      set passed [expr {[string is double -strict $project_arrival] && [string is double -strict $handoff_arrival] &&
+        abs($project_arrival - $handoff_arrival) <= $tolerance}]
+      if {!$passed} {
+        set text "$mode: $clock counts from $handoff_pin (clock at $handoff_arrival ns), the helper here picks $project_pin ($project_arrival ns)"
+      } elseif {$project_pin eq $handoff_pin} {
+        set text [format "%s: %s counts from %s, as with the helper, clock at %.4f ns" $mode $clock $handoff_pin $handoff_arrival]
+      } else {
+        set text [format "%s: %s counts from %s (clock at %.4f ns), the helper here picks %s (%.4f ns)" \
+          $mode $clock $handoff_pin $handoff_arrival $project_pin $project_arrival]
+      }
+      result $passed sdc $text
+    }
+  }
 }
 
 puts "views: $failures checks failed"

@@ -148,24 +148,16 @@ $(FINAL_GDS): $(FINAL_DEF)
 	$(ORFS_MAKE) gds
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
-# Hand-off views of the routed block. Every run starts from an empty folder
-# and reads the flow's results as they stand: it never rebuilds them, and it
-# stops on a missing or empty input.
-VIEWS_DIR ?= $(FLOW_BUILD)/views
-VIEWS_BAD_DIR ?= $(VIEWS_DIR)-bad
+# Hand-off views of a routed block, for the frozen layout and for the ECO by
+# the same rules. Every run starts from an empty folder and reads the results
+# as they stand: it never rebuilds them, and it stops on a missing or empty
+# input.
 VIEWS_THREADS ?= $(FLOW_THREADS)
 VIEWS_TIMEOUT_S ?= 900
-VIEWS_RUN = $(VIEWS_DIR)/run
-VIEWS_CMD = $(VIEWS_RUN)/cmd
-VIEWS_STAMP = $(VIEWS_RUN)/inputs.ok
-VIEWS_ODB := $(ORFS_RESULTS)/6_final.odb
-VIEWS_RCX_RULES := $(KIT_PLATFORM_DIR)/rcx_patterns.rules
-VIEWS_MODEL_SDC = $(VIEWS_RUN)/kpd_func_model.sdc
+VIEWS_MODES := func shift
+VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(KPD_ROOT)/constraints/kpd_$(mode).sdc)
 
 # Corners: typical only where the kit has it for the cells and every macro
-VIEW_LIBS_slow := $(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS)
-VIEW_LIBS_fast := $(KIT_CELL_FAST_LIB) $(KIT_MACRO_FAST_LIBS)
-VIEW_LIBS_typ := $(KIT_CELL_TYP_LIB) $(KIT_MACRO_TYP_LIBS)
 VIEW_CORNERS := slow fast $(if $(and $(wildcard $(KIT_CELL_TYP_LIB)),$(filter $(words $(KPD_MACROS)),$(words $(KIT_MACRO_TYP_LIBS)))),typ)
 
 # Capacitance scale of each corner's SPEF, as the sign-off extracts it: the
@@ -175,107 +167,202 @@ VIEW_RC_SCALE_slow := 1.12
 VIEW_RC_SCALE_fast := 0.88
 VIEW_RC_SCALE_typ := 1
 
-VIEWS_SDC := $(addprefix $(KPD_ROOT)/constraints/,kpd_func.sdc kpd_shift.sdc)
-VIEWS_INPUTS = $(VIEWS_ODB) $(FINAL_GDS) $(FINAL_NETLIST) $(VIEWS_SDC) $(KIT_TECH_LEF) $(VIEWS_RCX_RULES) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBS_$(corner)))
-VIEWS_FILES := kpd.gds kpd.lef kpd.v kpd_func.sdc kpd_shift.sdc run/kpd_func_model.sdc \
+# The hand-off SDC takes its reference pins from this corner's clock tree,
+# and the check times it at the same corner against the project's SDC. The
+# helper picks a different clk register in the router than in the timing
+# tool, with the clock there within 0.3 ps of the other, so slack and
+# arrivals must agree to 1 ps rather than exactly.
+VIEWS_SDC_CORNER := slow
+VIEWS_SDC_TOLERANCE_NS := 0.001
+
+VIEWS_FILES := kpd.gds kpd.lef kpd.v $(foreach mode,$(VIEWS_MODES),kpd_$(mode).sdc) run/kpd_func_model.sdc \
 	$(foreach corner,$(VIEW_CORNERS),kpd_$(corner).lib kpd_$(corner).spef)
 
-# Commands of the views
+# Frozen set
+VIEWS_DIR ?= $(FLOW_BUILD)/views
+VIEWS_BAD_DIR ?= $(VIEWS_DIR)-bad
+VIEWS_ODB = $(ORFS_RESULTS)/6_final.odb
+VIEWS_GDS = $(FINAL_GDS)
+VIEWS_NETLIST = $(FINAL_NETLIST)
+VIEWS_TECH_LEF = $(KIT_TECH_LEF)
+VIEWS_RCX_RULES = $(KIT_PLATFORM_DIR)/rcx_patterns.rules
+VIEWS_LIBS_slow = $(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS)
+VIEWS_LIBS_fast = $(KIT_CELL_FAST_LIB) $(KIT_MACRO_FAST_LIBS)
+VIEWS_LIBS_typ = $(KIT_CELL_TYP_LIB) $(KIT_MACRO_TYP_LIBS)
+
+# ECO set: the ECO database with the updated kit's extraction rules and
+# technology LEF, timed with the PDK's own SRAM Liberty as the ECO was.
+# Its check also holds the total wire capacitance of each corner against the
+# frozen set's. The update scales every layer by 1.08 to 1.12, and the ECO's
+# own wires add about 0.5% (its SPEF extracted with the kit's original rules
+# read 1.005 times the frozen one), so we allow 1.08 to 1.15.
+VIEWS_ECO_DIR ?= $(or $(ECO_BUILD),$(KPD_ROOT)/build/eco)/views
+VIEWS_ECO_BAD_DIR ?= $(VIEWS_ECO_DIR)-bad
+VIEWS_ECO_ODB = $(ECO_ORFS_RESULTS)/6_final.odb
+VIEWS_ECO_GDS = $(ECO_GDS)
+VIEWS_ECO_NETLIST = $(ECO_NETLIST)
+VIEWS_ECO_TECH_LEF = $(ECO_PLATFORM)/lef/sg13g2_tech.lef
+VIEWS_ECO_RCX_RULES = $(ECO_PLATFORM)/rcx_patterns.rules
+VIEWS_ECO_LIBS_slow = $(ECO_SLOW_LIBS)
+VIEWS_ECO_LIBS_fast = $(ECO_FAST_LIBS)
+VIEWS_ECO_LIBS_typ = $(ECO_TYP_LIBS)
+VIEWS_ECO_CAPACITANCE_RATIO := 1.08 1.15
+VIEWS_ECO_CHECK_ENV = FROZEN_VIEWS_DIR=$(VIEWS_DIR) CAPACITANCE_RATIO="$(VIEWS_ECO_CAPACITANCE_RATIO)"
+
+# Commands of the views, for the set whose variables start with $(1)
+views_inputs = $($(1)_ODB) $($(1)_GDS) $($(1)_NETLIST) $(VIEWS_SDC) $($(1)_TECH_LEF) $($(1)_RCX_RULES) \
+	$(foreach corner,$(VIEW_CORNERS),$($(1)_LIBS_$(corner)))
+
 # The timing models see ideal input transitions: write_timing_model would
 # count the SDC's driving cell into every arc, and the chip drives the pins
 # with its own cells.
-VIEWS_MODEL_SDC_CMD = grep -v -e "^[[:space:]]*set_driving_cell" $(KPD_ROOT)/constraints/kpd_func.sdc > $(VIEWS_MODEL_SDC)
-VIEWS_LEF_CMD = env ODB_FILE=$(VIEWS_ODB) LEF_FILE=$(VIEWS_DIR)/kpd.lef \
+views_model_sdc_cmd = grep -v -e "^[[:space:]]*set_driving_cell" $(KPD_ROOT)/constraints/kpd_func.sdc > $($(1)_DIR)/run/kpd_func_model.sdc
+views_lef_cmd = env ODB_FILE=$($(1)_ODB) LEF_FILE=$($(1)_DIR)/kpd.lef \
 	$(OPENROAD_EXE) -no_init -threads $(VIEWS_THREADS) -exit $(FLOW_SOURCE_DIR)/write_abstract.tcl
-views_corner_cmd = env VIEW_CORNER=$(1) VIEW_LIB_FILES="$(VIEW_LIBS_$(1))" VIEW_RC_SCALE=$(VIEW_RC_SCALE_$(1)) \
-	ODB_FILE=$(VIEWS_ODB) TECH_LEF=$(KIT_TECH_LEF) RCX_RULES=$(VIEWS_RCX_RULES) MODEL_SDC=$(VIEWS_MODEL_SDC) \
-	SPEF_FILE=$(VIEWS_DIR)/kpd_$(1).spef LIBERTY_FILE=$(VIEWS_DIR)/kpd_$(1).lib \
+
+# Liberty and SPEF of corner $(2), written into $(3), with the set's own
+# extraction rules unless $(4) names others
+views_corner_cmd = env VIEW_CORNER=$(2) VIEW_LIB_FILES="$($(1)_LIBS_$(2))" VIEW_RC_SCALE=$(VIEW_RC_SCALE_$(2)) \
+	ODB_FILE=$($(1)_ODB) TECH_LEF=$($(1)_TECH_LEF) RCX_RULES=$(or $(4),$($(1)_RCX_RULES)) \
+	MODEL_SDC=$($(1)_DIR)/run/kpd_func_model.sdc SPEF_FILE=$(3)/kpd_$(2).spef LIBERTY_FILE=$(3)/kpd_$(2).lib \
 	$(OPENROAD_EXE) -no_init -threads $(VIEWS_THREADS) -exit $(FLOW_SOURCE_DIR)/write_views.tcl
+
+# Hand-off SDC of mode $(2), from the project's SDC unless $(3) names
+# another, into the set's folder unless $(4) names another file
+views_sdc_cmd = env VIEW_MODE=$(2) VIEW_CORNER=$(VIEWS_SDC_CORNER) VIEW_LIB_FILES="$($(1)_LIBS_$(VIEWS_SDC_CORNER))" \
+	ODB_FILE=$($(1)_ODB) SPEF_FILE=$($(1)_DIR)/kpd_$(VIEWS_SDC_CORNER).spef \
+	SDC_FILE=$(or $(3),$(KPD_ROOT)/constraints/kpd_$(2).sdc) HANDOFF_SDC=$(or $(4),$($(1)_DIR)/kpd_$(2).sdc) \
+	$(OPENROAD_EXE) -no_init -threads $(VIEWS_THREADS) -exit $(FLOW_SOURCE_DIR)/write_handoff_sdc.tcl
 
 # Each view's command is written to run/cmd/VIEW.cmd, and that file is what
 # runs, so the manifest quotes exactly what made the view.
-views_record = mkdir -p $(dir $(VIEWS_CMD)/$(1)) && printf '%s\n' '$(strip $(2))' > $(VIEWS_CMD)/$(1).cmd
-views_tool = timeout $(VIEWS_TIMEOUT_S) sh $(VIEWS_CMD)/$(1).cmd > $(VIEWS_RUN)/$(notdir $(1)).log 2>&1 \
-	|| { tail -20 $(VIEWS_RUN)/$(notdir $(1)).log; exit 1; }; \
-	! grep -n '^\[ERROR' $(VIEWS_RUN)/$(notdir $(1)).log
+views_record = mkdir -p $(dir $($(1)_DIR)/run/cmd/$(2)) && printf '%s\n' '$(strip $(3))' > $($(1)_DIR)/run/cmd/$(2).cmd
+views_tool = timeout $(VIEWS_TIMEOUT_S) sh $($(1)_DIR)/run/cmd/$(2).cmd > $($(1)_DIR)/run/$(notdir $(2)).log 2>&1 \
+	|| { tail -20 $($(1)_DIR)/run/$(notdir $(2)).log; exit 1; }; \
+	! grep -n '^\[ERROR' $($(1)_DIR)/run/$(notdir $(2)).log
 
-.PHONY: views views_inputs check_views test_check_views
-
-views: $(VIEWS_DIR)/kpd.views.txt
-	@cat $<
-
-views_inputs:
-	@status=0; \
-	for file in $(VIEWS_INPUTS); do \
-		test -s $$file || { echo "views: missing or empty input $$file"; status=1; }; \
-	done; \
-	test $(words $(KIT_MACRO_SLOW_LIBS)) -eq $(words $(KPD_MACROS)) || { echo "views: a macro has no slow Liberty"; status=1; }; \
-	test $(words $(KIT_MACRO_FAST_LIBS)) -eq $(words $(KPD_MACROS)) || { echo "views: a macro has no fast Liberty"; status=1; }; \
-	exit $$status
-
-$(VIEWS_STAMP): views_inputs
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_CMD)
-	touch $@
-
-$(VIEWS_DIR)/kpd.gds: $(VIEWS_STAMP)
-	$(call views_record,kpd.gds,cp $(FINAL_GDS) $@)
-	sh $(VIEWS_CMD)/kpd.gds.cmd
-	test -s $@
-
-$(VIEWS_DIR)/kpd.v: $(VIEWS_STAMP)
-	$(call views_record,kpd.v,cp $(FINAL_NETLIST) $@)
-	sh $(VIEWS_CMD)/kpd.v.cmd
-	test -s $@
-
-$(VIEWS_DIR)/kpd_%.sdc: $(VIEWS_STAMP)
-	$(call views_record,kpd_$*.sdc,cp $(KPD_ROOT)/constraints/kpd_$*.sdc $@)
-	sh $(VIEWS_CMD)/kpd_$*.sdc.cmd
-	test -s $@
-
-$(VIEWS_MODEL_SDC): $(VIEWS_STAMP)
-	$(call views_record,run/kpd_func_model.sdc,$(VIEWS_MODEL_SDC_CMD))
-	sh $(VIEWS_CMD)/run/kpd_func_model.sdc.cmd
-	test -s $@
-
-$(VIEWS_DIR)/kpd.lef: $(VIEWS_STAMP) $(FLOW_SOURCE_DIR)/write_abstract.tcl
-	$(call views_record,kpd.lef,$(VIEWS_LEF_CMD))
-	$(call views_tool,kpd.lef)
-	test -s $@
-
-# One session for each corner, with only that corner's libraries loaded
-$(VIEWS_DIR)/kpd_%.lib $(VIEWS_DIR)/kpd_%.spef: $(VIEWS_STAMP) $(VIEWS_MODEL_SDC) $(FLOW_SOURCE_DIR)/write_views.tcl
-	$(call views_record,kpd_$*.lib,$(call views_corner_cmd,$*))
-	cp $(VIEWS_CMD)/kpd_$*.lib.cmd $(VIEWS_CMD)/kpd_$*.spef.cmd
-	$(call views_tool,kpd_$*.lib)
-	test -s $(VIEWS_DIR)/kpd_$*.lib
-	test -s $(VIEWS_DIR)/kpd_$*.spef
-
-$(VIEWS_DIR)/kpd.views.txt: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(KPD_ROOT)/scripts/views_manifest.py
-	python3 $(KPD_ROOT)/scripts/views_manifest.py --dir $(VIEWS_DIR) --files $(VIEWS_FILES) > $@.part
-	mv $@.part $@
-
-# Checks of the views: the abstract read back, each Liberty read with its
-# pins and arcs, slow against fast, and the manifest's sizes and hashes
-views_check = env VIEWS_DIR=$(1) TECH_LEF=$(KIT_TECH_LEF) VIEW_CORNERS="$(VIEW_CORNERS)" \
+# Checks of the views in folder $(2): the abstract read back, each Liberty
+# read with its pins and arcs, slow against fast, the manifest's sizes and
+# hashes, and each hand-off SDC timed against the project's
+views_check = env VIEWS_DIR=$(2) CHECK_DIR=$(2)-check TECH_LEF=$($(1)_TECH_LEF) VIEW_CORNERS="$(VIEW_CORNERS)" \
 	VIEW_RC_SCALES="$(foreach corner,$(VIEW_CORNERS),$(corner) $(VIEW_RC_SCALE_$(corner)))" \
 	KEEPOUT=$(shell sed -n 's/^export KPD_KEEPOUT *= *//p' $(FLOW_SOURCE_DIR)/config.mk) \
+	VIEWS_MODES="$(VIEWS_MODES)" PROJECT_SDC_DIR=$(KPD_ROOT)/constraints OPENSTA_EXE=$(OPENSTA_EXE) \
+	SDC_CORNER=$(VIEWS_SDC_CORNER) SDC_LIB_FILES="$($(1)_LIBS_$(VIEWS_SDC_CORNER))" \
+	SDC_TOLERANCE_NS=$(VIEWS_SDC_TOLERANCE_NS) VIEWS_TIMEOUT_S=$(VIEWS_TIMEOUT_S) $($(1)_CHECK_ENV) \
 	timeout $(VIEWS_TIMEOUT_S) openroad -no_init -no_splash -exit $(FLOW_SOURCE_DIR)/check_views.tcl
 
-check_views:
-	$(call views_check,$(VIEWS_DIR))
+# views_set,NAME,PREFIX: the targets NAME, NAME_inputs and check_NAME, which
+# write and check the views of the set whose variables start with PREFIX
+define views_set
+.PHONY: $(1) $(1)_inputs check_$(1)
 
-# The check must fail on views whose fast model is the slow one
+$(1): $($(2)_DIR)/kpd.views.txt
+	@cat $$<
+
+$(1)_inputs:
+	@status=0; \
+	for file in $$(call views_inputs,$(2)); do \
+		test -s $$$$file || { echo "$(1): missing or empty input $$$$file"; status=1; }; \
+	done; \
+	$$(foreach corner,$(VIEW_CORNERS),test $$(words $$($(2)_LIBS_$$(corner))) -eq $$(words cell $$(KPD_MACROS)) || { echo "$(1): a macro has no $$(corner) Liberty"; status=1; };) \
+	exit $$$$status
+
+$($(2)_DIR)/run/inputs.ok: $(1)_inputs
+	rm -rf $($(2)_DIR)
+	mkdir -p $($(2)_DIR)/run/cmd
+	touch $$@
+
+$($(2)_DIR)/kpd.gds: $($(2)_DIR)/run/inputs.ok
+	$$(call views_record,$(2),kpd.gds,cp $$($(2)_GDS) $$@)
+	sh $($(2)_DIR)/run/cmd/kpd.gds.cmd
+	test -s $$@
+
+$($(2)_DIR)/kpd.v: $($(2)_DIR)/run/inputs.ok
+	$$(call views_record,$(2),kpd.v,cp $$($(2)_NETLIST) $$@)
+	sh $($(2)_DIR)/run/cmd/kpd.v.cmd
+	test -s $$@
+
+$($(2)_DIR)/run/kpd_func_model.sdc: $($(2)_DIR)/run/inputs.ok
+	$$(call views_record,$(2),run/kpd_func_model.sdc,$$(call views_model_sdc_cmd,$(2)))
+	sh $($(2)_DIR)/run/cmd/run/kpd_func_model.sdc.cmd
+	test -s $$@
+
+$($(2)_DIR)/kpd.lef: $($(2)_DIR)/run/inputs.ok $(FLOW_SOURCE_DIR)/write_abstract.tcl
+	$$(call views_record,$(2),kpd.lef,$$(call views_lef_cmd,$(2)))
+	$$(call views_tool,$(2),kpd.lef)
+	test -s $$@
+
+# One session for each corner, with only that corner's libraries loaded
+$($(2)_DIR)/kpd_%.lib $($(2)_DIR)/kpd_%.spef: $($(2)_DIR)/run/inputs.ok $($(2)_DIR)/run/kpd_func_model.sdc \
+		$(FLOW_SOURCE_DIR)/write_views.tcl
+	$$(call views_record,$(2),kpd_$$*.lib,$$(call views_corner_cmd,$(2),$$*,$($(2)_DIR)))
+	cp $($(2)_DIR)/run/cmd/kpd_$$*.lib.cmd $($(2)_DIR)/run/cmd/kpd_$$*.spef.cmd
+	$$(call views_tool,$(2),kpd_$$*.lib)
+	test -s $($(2)_DIR)/kpd_$$*.lib
+	test -s $($(2)_DIR)/kpd_$$*.spef
+
+$($(2)_DIR)/kpd_%.sdc: $($(2)_DIR)/run/inputs.ok $($(2)_DIR)/kpd_$(VIEWS_SDC_CORNER).spef \
+		$(FLOW_SOURCE_DIR)/write_handoff_sdc.tcl
+	$$(call views_record,$(2),kpd_$$*.sdc,$$(call views_sdc_cmd,$(2),$$*))
+	$$(call views_tool,$(2),kpd_$$*.sdc)
+	test -s $$@
+
+$($(2)_DIR)/kpd.views.txt: $(addprefix $($(2)_DIR)/,$(VIEWS_FILES)) $(KPD_ROOT)/scripts/views_manifest.py
+	python3 $(KPD_ROOT)/scripts/views_manifest.py --dir $($(2)_DIR) --target $(1) --files $(VIEWS_FILES) > $$@.part
+	mv $$@.part $$@
+
+check_$(1):
+	$$(call views_check,$(2),$($(2)_DIR))
+endef
+
+$(eval $(call views_set,views,VIEWS))
+$(eval $(call views_set,views_eco,VIEWS_ECO))
+
+# A copy $(2) of the views in $(1), linked file by file, for a bad input
+views_bad_copy = mkdir -p $(2) && for file in $(1)/*; do ln -s $$(realpath $$file) $(2)/; done
+
+# The check of set $(1) on the bad views in $(2) must fail with a line FAIL $(3)
+views_check_fails = $(call views_check,$(1),$(2)) > $(2)/check.log 2>&1; \
+	status=$$?; cat $(2)/check.log; \
+	test $$status -eq 1 && grep -q '^FAIL  $(3) ' $(2)/check.log
+
+.PHONY: test_check_views test_check_views_eco
+
+# The check must fail on views whose fast model is the slow one, on a
+# hand-off SDC that still sources the helper, and on an empty view. The
+# writer must refuse constraints whose port delays have no reference pin, as
+# they come out before the clock tree.
 test_check_views:
 	rm -rf $(VIEWS_BAD_DIR)
-	mkdir -p $(VIEWS_BAD_DIR)
-	for file in $(VIEWS_DIR)/*; do ln -s $$(realpath $$file) $(VIEWS_BAD_DIR)/; done
-	rm $(VIEWS_BAD_DIR)/kpd_fast.lib
-	cp $(VIEWS_DIR)/kpd_slow.lib $(VIEWS_BAD_DIR)/kpd_fast.lib
-	$(call views_check,$(VIEWS_BAD_DIR)) > $(VIEWS_BAD_DIR)/check.log 2>&1; \
-		status=$$?; cat $(VIEWS_BAD_DIR)/check.log; \
-		test $$status -eq 1 && grep -q '^FAIL  corners' $(VIEWS_BAD_DIR)/check.log
+	mkdir -p $(VIEWS_BAD_DIR)/ideal
+	sed '1i set ::clock_tree_built 0' $(KPD_ROOT)/constraints/kpd_func.sdc > $(VIEWS_BAD_DIR)/ideal/kpd_func_ideal.sdc
+	$(call views_sdc_cmd,VIEWS,func,$(VIEWS_BAD_DIR)/ideal/kpd_func_ideal.sdc,$(VIEWS_BAD_DIR)/ideal/kpd_func.sdc) \
+		> $(VIEWS_BAD_DIR)/ideal/write.log 2>&1; \
+		status=$$?; tail -1 $(VIEWS_BAD_DIR)/ideal/write.log; \
+		test $$status -ne 0 && grep -q 'FLW-0972' $(VIEWS_BAD_DIR)/ideal/write.log
+	$(call views_bad_copy,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/corners)
+	rm $(VIEWS_BAD_DIR)/corners/kpd_fast.lib
+	cp $(VIEWS_DIR)/kpd_slow.lib $(VIEWS_BAD_DIR)/corners/kpd_fast.lib
+	$(call views_check_fails,VIEWS,$(VIEWS_BAD_DIR)/corners,corners)
+	$(call views_bad_copy,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/helper)
+	rm $(VIEWS_BAD_DIR)/helper/kpd_func.sdc
+	cp $(KPD_ROOT)/constraints/kpd_func.sdc $(VIEWS_BAD_DIR)/helper/kpd_func.sdc
+	$(call views_check_fails,VIEWS,$(VIEWS_BAD_DIR)/helper,sdc)
+	$(call views_bad_copy,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/empty)
+	rm $(VIEWS_BAD_DIR)/empty/kpd.gds
+	touch $(VIEWS_BAD_DIR)/empty/kpd.gds
+	$(call views_check_fails,VIEWS,$(VIEWS_BAD_DIR)/empty,files)
+
+# The ECO's check must fail on a slow SPEF extracted with the kit's original
+# rules in place of the update's
+test_check_views_eco:
+	rm -rf $(VIEWS_ECO_BAD_DIR)
+	$(call views_bad_copy,$(VIEWS_ECO_DIR),$(VIEWS_ECO_BAD_DIR)/rules)
+	rm $(VIEWS_ECO_BAD_DIR)/rules/kpd_slow.lib $(VIEWS_ECO_BAD_DIR)/rules/kpd_slow.spef
+	$(call views_corner_cmd,VIEWS_ECO,slow,$(VIEWS_ECO_BAD_DIR)/rules,$(VIEWS_RCX_RULES)) \
+		> $(VIEWS_ECO_BAD_DIR)/rules/extract.log 2>&1 || { tail -20 $(VIEWS_ECO_BAD_DIR)/rules/extract.log; exit 1; }
+	$(call views_check_fails,VIEWS_ECO,$(VIEWS_ECO_BAD_DIR)/rules,capacitance)
 
 FLOORPLAN_CHECK = python3 $(KPD_ROOT)/scripts/check_floorplan.py --config $(FLOW_SOURCE_DIR)/config.mk \
 	--netlist $(SYNTH_NETLIST) --lef $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)
