@@ -1,26 +1,41 @@
-# Sign-off of kpd from a clean state: the layout flow, the hand-off views,
-# the ECO of the late kit update, the sign-off runs and the project's own checks
+# Sign-off of kpd from a clean state: the layout flow, the ECO of the late kit
+# update, both sets of hand-off views, both sign-off runs and the project's own checks
 
 SIGNOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SIGNOFF_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/kpd
-SIGNOFF_STAGES = synth place cts global_route route gds views eco eco_gds
+SIGNOFF_RELEASE ?= --release
+SIGNOFF_STAGES = synth place cts global_route route gds views eco_platform eco eco_gds views_eco
+SIGNOFF_RUNS = signoff_run eco_signoff_run
 SIGNOFF_CHECKS = check_floorplan check_utilization check_hold_share check_views xstate scan equiv \
-	check_eco_kit check_eco_cells check_eco_macros eco_signoff_run
+	check_eco_kit check_eco_cells check_eco_macros check_eco_hold_share check_views_eco eco_scan eco_equiv \
+	timing_summary
 
 # The sign-off reads the layout from its variable, so it follows FLOW_BUILD.
 SIGNOFF_LAYOUT = $(patsubst $(SIGNOFF_ROOT)/%,%,$(abspath $(FLOW_BUILD)))
 
-.PHONY: signoff signoff_run
+.PHONY: signoff signoff_run timing_summary
 
-# The stages run in order in one serial make. The sign-off run and the checks
-# go in a second one with -k, so that every check runs and reports even after
-# a failure, and the target still fails at the end.
+# The stages run in order in one serial make. The sign-off runs and the checks
+# follow in a second one with -k, so that every run and check reports even
+# after a failure, and the target still fails at the end. The two runs go one
+# after the other, because each holds about 27 GB while its DRC runs.
 signoff:
 	rm -rf $(FLOW_BUILD) $(ECO_BUILD)
 	$(MAKE) -j1 -C $(SIGNOFF_ROOT) -f $(SIGNOFF_MAKEFILE) $(SIGNOFF_STAGES)
-	$(MAKE) -j1 -k -C $(SIGNOFF_ROOT) -f $(SIGNOFF_MAKEFILE) signoff_run $(SIGNOFF_CHECKS)
+	$(MAKE) -j1 -k -C $(SIGNOFF_ROOT) -f $(SIGNOFF_MAKEFILE) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 
 signoff_run:
-	cd $(SIGNOFF_ROOT) && signoff run signoff/kpd.toml -D layout=$(SIGNOFF_LAYOUT) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
+	cd $(SIGNOFF_ROOT) && signoff run signoff/kpd.toml -D layout=$(SIGNOFF_LAYOUT) -j $(SIGNOFF_THREADS) \
+		$(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+		status=$$?; tail -n 45 $(SIGNOFF_OUT).log; exit $$status
+
+# Worst paths by group and clock insertion delays of both runs
+timing_summary:
+	cd $(SIGNOFF_ROOT) && for run in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT); do \
+		python3 scripts/timing_summary.py paths --run $$run > $$run.paths.txt && \
+		python3 scripts/timing_summary.py insertion --run $$run > $$run.insertion.txt && \
+		python3 scripts/timing_summary.py insertion --run $$run --mode shift >> $$run.insertion.txt && \
+		cat $$run.paths.txt $$run.insertion.txt || exit 1; \
+	done

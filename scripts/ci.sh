@@ -27,7 +27,7 @@ signoff_step() {
   signoff run signoff/kpd.toml --out "$out" "$@"
 }
 
-for check in ${CI_CHECKS:-model cases function synth place route views views_bad route_trial route_trial_bad early layout floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad scan scan_bad equiv eco eco_kit eco_kit_bad eco_cells eco_cells_bad eco_macros eco_macros_bad eco_hold_share eco_hold_share_bad eco_scan eco_scan_bad eco_layout eco_equiv}; do
+for check in ${CI_CHECKS:-model cases function synth place route views views_bad route_trial route_trial_bad early layout floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad scan scan_bad equiv eco eco_kit eco_kit_bad eco_cells eco_cells_bad eco_macros eco_macros_bad eco_hold_share eco_hold_share_bad eco_scan eco_scan_bad eco_layout eco_equiv eco_views eco_views_bad}; do
   case $check in
     model)           step model python3 -m pytest -q model ;;
     cases)           step cases make check-cases ;;
@@ -65,6 +65,8 @@ for check in ${CI_CHECKS:-model cases function synth place route views views_bad
     eco_scan_bad)    step eco_scan_bad make eco_scan_bad ;;
     eco_layout)      step eco_layout make eco_layout ECO_LAYOUT_OUT=build/signoff/ci-eco-layout ;;
     eco_equiv)       step eco_equiv make eco_equiv ;;
+    eco_views)       step eco_views make views_eco check_views_eco ;;
+    eco_views_bad)   step eco_views_bad make test_check_views_eco ;;
     *)               step "$check" false ;;
   esac
 done
