@@ -887,6 +887,83 @@ module kpd_tb;
     check_counts(name);
   endtask
 
+  // frame starts on short credit
+  localparam int QUEUE_DEPTH = 256;
+  localparam int FIFO_DEPTH = 120;
+  localparam int CREDIT_QUIET = 40000;
+  localparam int FLAT_FRAMES_MAX = 100;
+
+  // With kp_tready held at 0 the merger stops at its third record, and every later entry stays in
+  // the candidate queue and then in the compactor FIFO, where it keeps its credit. A flat tile has
+  // no candidate, so each flat one-tile frame keeps exactly two credits, one at each tile marker.
+  // An end-of-tile slot holds three credits for R cycles, so with fewer than six free the first
+  // slot of the next frame cannot follow it. The free credit falls by two a frame and passes 5 or
+  // 4 before the scheduler stops.
+  task automatic test_short_credit();
+    int prefix;
+    int settings;
+    int flat_first;
+    int flat_frames;
+    int quiet;
+    int which;
+    longint unsigned accepted;
+    logic [67:0] frame_end;
+
+    // the last frame of the dense case fills the queue and leaves the FIFO short of full
+    load_case("dense");
+    prefix = frame_count - 1;
+    settings = prefix;
+    while (settings > 0 && !frame_commit[settings]) settings--;
+    if (frame_beat_count[prefix] != BEATS_PER_TILE || !frame_commit[settings]
+        || frame_record_first[prefix] + frame_record_count[prefix] != record_total)
+      fail("case dense must end with a one-tile frame");
+    if (frame_record_count[prefix] - 2 > QUEUE_DEPTH + FIFO_DEPTH - 6)
+      fail("bench: the dense frame alone would use up the credit");
+
+    flat_first = beat_total;
+    for (int beat = 0; beat < BEATS_PER_TILE; beat++)
+      beat_mem[flat_first + beat] = {beat == 0, beat == BEATS_PER_TILE - 1, 16'h8080};
+    frame_end = expect_mem[record_total - 1];
+
+    streams_full_rate();
+    kp_force_low = 1'b1;
+    write_config(settings);
+    commit_start();
+    send_beats(frame_beat_first[prefix], BEATS_PER_TILE, 1'b0);
+
+    // With four or more credits free, two slots are out at a time and a tile takes about
+    // 2,048 x R / 2 cycles. A longer stall means at most three, so the frame start of the current
+    // tile has waited, or the scheduler has stopped at a tile marker.
+    flat_frames = 0;
+    quiet = 0;
+    waiting_for = "the pixel input to stall on credit";
+    while (quiet < CREDIT_QUIET) begin
+      if (pix_index == pix_end) begin
+        if (flat_frames == FLAT_FRAMES_MAX)
+          fail($sformatf("%0d flat frames with kp_tready at 0 and the input never stalled", flat_frames));
+        expect_mem[record_total + flat_frames] = frame_end;
+        send_beats(flat_first, BEATS_PER_TILE, 1'b0);
+        flat_frames++;
+      end
+      accepted = beats_accepted;
+      @(posedge clk);
+      quiet = beats_accepted == accepted ? quiet + 1 : 0;
+    end
+    note($sformatf("input stalled for %0d cycles in flat frame %0d with kp_tready at 0", quiet, flat_frames));
+
+    expect_records(frame_record_first[prefix], frame_record_count[prefix] + flat_frames, "short credit");
+    kp_force_low = 1'b0;
+    wait_beats();
+    wait_records("records of the frames sent on short credit", which);
+    commit_finish(1'b1);
+    check_counts("frame starts on short credit");
+
+    pix_stall_cycles = 0;
+    @(posedge clk);
+    #1;
+    pulse_rst_n();
+  endtask
+
   // reset runs
 
   // the resets case: frames 0 and 1 carry the same pixels, committed as configurations A and B
@@ -1706,8 +1783,12 @@ module kpd_tb;
     power_up(test_name == "resets_clk" || test_name == "resets_apb");
     case (test_name)
       "workload": test_workload();
-      "basic", "octaves", "empty_tiles", "dense", "band_sparse":
+      "basic", "octaves", "empty_tiles", "band_sparse":
         test_case(test_name);
+      "dense": begin
+        test_short_credit();
+        test_case(test_name);
+      end
       "config": begin
         test_case(test_name);
         test_handover();
