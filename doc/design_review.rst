@@ -42,7 +42,9 @@ last column names the testbench run (``tb/README.rst``), model test (``model/``)
        take 600 padded pins, over 2% of the cells once the delay cells are banned.
      - high
      - All 14 macros are clocked from an early branch of the tree, about 0.8 ns ahead.
-     - routed timing at slow and fast, hold-buffer share script (pending, see ``runs/``)
+     - routed timing at slow and fast, and ``make check_hold_share`` and ``make
+       check_eco_hold_share``: 0.39% on the frozen block (r08) and 0.47% on the ECO (r09), with
+       no delay cell in either
    * - 5
      - Lane logic packed into the west of the centre band at about 80% density.
      - high
@@ -123,3 +125,30 @@ last column names the testbench run (``tb/README.rst``), model test (``model/``)
      - Strict extremum tests allow at most two candidates per slot, so a slot reserves two,
        plus one per tile entry.
      - bench ``test=workload``
+
+Findings on the signed-off block
+================================
+
+Two findings were raised against the results of r08, after the first sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 34 24
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - 17
+     - The run records gave the routed layout's slack but no path, so nobody could see which
+       groups of paths were close.
+     - ``scripts/timing_summary.py paths`` lists the worst setup paths at slow and hold paths at
+       fast by group (macro read, macro write, ports, clock crossings, register to register,
+       resets) from the sign-off's timing tables, for the frozen block and for the ECO.
+     - ``runs/r09_eco_kit_update.rst``, ``make timing_summary`` in ``make signoff``
+   * - 18
+     - The ``tile_user`` mutant was caught only because the dense run's seed happened to make a
+       frame's first slot wait for credit.
+     - The dense run first holds the keypoint stream and sends flat one-tile frames until the
+       input stalls, so a frame start waits for credit by construction.
+     - bench ``test=dense``, sign-off ``mutants`` (mutant 27 caught on five seeds)

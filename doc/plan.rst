@@ -658,3 +658,36 @@ the top metals. The frozen design therefore keeps setup margin on its long macro
 room in the rows for upsizing and for splitting four-input gates, and no hold fix that depends
 on delay cells. The update is applied by script to a run-time copy of the kit and closed as an
 ECO on the frozen database, with macros, pins and outline unchanged.
+
+The outline is that of the RTL freeze. The 62% starting utilization of the first synthesis gave
+a die of 2,776 x 2,011 um, and the specification now bounds the die area at 5,600,000 um2 as a
+goal, which the frozen block (5,583,070 um2) and the ECO, with the same outline, both meet.
+
+``eco/kit_update.py`` writes the updated kit under ``build/eco/platform`` from the installed
+platform: the banned cells join ``DONT_USE_CELLS``, and the unit capacitance is scaled in the
+technology LEF (``CPERSQDIST`` and ``EDGECAPACITANCE``), in the layer RC that placement, repair
+and the clock tree estimate with, and in the extraction rules of the flow and of every sign-off
+corner (the coupling and fringe columns). Via and wire resistance stay as they are.
+``eco/check_kit_update.py`` compares the copy with the kit and fails unless exactly those
+factors and those cells changed.
+
+The ECO (``eco/eco.tcl``) works in stages on the routed database and saves a database after
+each:
+
+* cells: each ``sg13g2_inv_1`` and ``sg13g2_buf_1`` becomes ``sg13g2_inv_2`` or ``sg13g2_buf_2`` in
+  place. Each ``sg13g2_nand4_1`` becomes an ``sg13g2_and3_1`` into an ``sg13g2_nand2_1``, and each
+  ``sg13g2_nor4_1`` or ``sg13g2_nor4_2`` an ``sg13g2_or3_1`` into an ``sg13g2_nor2_1`` or
+  ``sg13g2_nor2_2``, with the input of least setup slack on the short way. The changed cells are
+  legalized with every other cell locked, and their nets are routed again.
+* repair: slew, capacitance and fanout repair, then setup and hold repair only where an end
+  misses its margin, without moving other cells. Hold is fixed with buffers
+  (``sg13g2_buf_2`` and up), because every delay gate is banned, and the hold buffers must stay
+  under 2% of the cell area.
+* route: detailed routing of the cleared nets, filler cells, and extracted timing on the
+  updated rules.
+
+Every stage records its count of banned cells, setup, hold, slew, capacitance, fanout, router
+and antenna violations, and the GDS is streamed with the same fill and merge as the frozen
+block's. The ECO has its own sign-off configuration, ``signoff/kpd_eco.toml``, with the same
+limits, the updated parasitics at every corner, and a frozen start that keeps the ports, pins,
+pin order, outline and clock tree.

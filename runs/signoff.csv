@@ -17,3 +17,21 @@ kpd,setup_slack_ns,0.542201
 kpd,synth_cells,122520
 kpd,timed_endpoints,73816
 kpd,wire_length_um,7.31746e+06
+kpd_eco,bench_lanes,2
+kpd_eco,bench_steady_end_ns,178738
+kpd_eco,bench_steady_start_ns,18113
+kpd_eco,bench_tile_cycles,2048
+kpd_eco,cell_area_um2,2.35388e+06
+kpd_eco,core_area_um2,5.51043e+06
+kpd_eco,die_area_um2,5.58307e+06
+kpd_eco,excepted_endpoints,1588
+kpd_eco,exceptions,12
+kpd_eco,hold_slack_ns,0.062952
+kpd_eco,lane_cycles_per_tile,4096
+kpd_eco,max_delays_ns,7.843
+kpd_eco,period_ns,7.843
+kpd_eco,power_mw,252.239
+kpd_eco,setup_slack_ns,0.554566
+kpd_eco,synth_cells,122520
+kpd_eco,timed_endpoints,73816
+kpd_eco,wire_length_um,7.36667e+06
