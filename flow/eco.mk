@@ -159,6 +159,7 @@ ECO_FROZEN_LAYOUT = $(patsubst $(KPD_ROOT)/%,%,$(abspath $(FLOW_BUILD)))
 ECO_SIGNOFF_OUT ?= build/signoff/kpd_eco
 
 eco_signoff_run:
+	mkdir -p $(dir $(KPD_ROOT)/$(ECO_SIGNOFF_OUT))
 	cd $(KPD_ROOT) && signoff run signoff/kpd_eco.toml -D eco=$(ECO_LAYOUT) -D layout=$(ECO_FROZEN_LAYOUT) \
 		-j $(SIGNOFF_THREADS) $(SIGNOFF_RELEASE) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1; \
 		status=$$?; tail -n 45 $(ECO_SIGNOFF_OUT).log; exit $$status

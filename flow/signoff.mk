@@ -27,6 +27,7 @@ signoff:
 	$(MAKE) -j1 -k -C $(SIGNOFF_ROOT) -f $(SIGNOFF_MAKEFILE) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 
 signoff_run:
+	mkdir -p $(dir $(SIGNOFF_ROOT)/$(SIGNOFF_OUT))
 	cd $(SIGNOFF_ROOT) && signoff run signoff/kpd.toml -D layout=$(SIGNOFF_LAYOUT) -j $(SIGNOFF_THREADS) \
 		$(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 		status=$$?; tail -n 45 $(SIGNOFF_OUT).log; exit $$status
