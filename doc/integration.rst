@@ -2,26 +2,60 @@
 Integration notes
 ===================
 
-``kpd`` is hardened as one flat block. The chip sees it through its pins, its supply straps
-and the views listed below.
+``kpd`` is hardened as one flat block. The chip takes it as one of two hand-off sets: the
+frozen block on the kit as installed, or the ECO of the late kit update on the updated kit.
+Both have the same outline, pins, macros, supply straps and keep-out, so a floorplan made for
+one fits the other. The chip must use the set that matches the kit it signs off with.
 
 Placement in the chip
 =====================
 
-The block is about 2,776 x 2,007 um. Its north-east corner is left empty (350 x 350 um on every
-layer) for the chip's process and temperature monitor, which the chip places there. The pixel
-stream enters on the west edge, where the ISP abuts, and the keypoint stream leaves on the
-east edge towards the descriptor engine. APB, interrupt, clocks, resets and scan are on the
-south edge, east of the bottom macro row.
+The die is 2,776.32 x 2,010.96 um (5,583,070 um2, under the 5,600,000 um2 outline goal of the
+specification). Its north-east corner is left empty (350 x 350 um on every layer) for the chip's
+process and temperature monitor, which the chip places there. The block has no monitor of its
+own and leaves every layer of that corner to the chip.
+
+.. list-table:: Pins (207 signal pins)
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - Metal3
+     - the pixel stream ``pix_*`` (20 pins), between the two tile buffers, where the ISP abuts
+   * - east
+     - Metal3
+     - the keypoint stream ``kp_*`` (67 pins), in the middle of the edge, towards the
+       descriptor engine
+   * - south
+     - Metal2
+     - APB, ``irq``, the clocks, resets and scan (120 pins), east of the bottom macro row
+   * - north
+     -
+     - none
+
+The pins sit on the block's own routing tracks: 0.48 um across and 0.42 um up on Metal1 to
+Metal5, counted from the block origin. ``make route_trial`` places the abstract in a small top
+with a ring of 151.2 um (a whole number of tracks both ways) and routes each of the 207 pins
+straight out to a port on the same edge. Every net routed with 0 router violations on the
+block's tracks. With the platform's stock tracks, which put Metal3 on a 0.48 um pitch, 15 east
+pins ended in Metal3 spacing violations against the block's own wire at the pin, so the chip
+must give Metal3 the 0.42 um pitch around the block. The trial is easy on purpose: it has no
+power grid, no other nets and no routing over the block, so it shows that every pin can be
+reached, not how a crowded chip channel will route.
 
 Supplies
 ========
 
 The block's supply pins are its horizontal TopMetal2 straps (VDD and VSS). The chip straps to
-them on TopMetal2. Signals use Metal1 to Metal5 only, so the chip may route over the block on
-TopMetal1 and TopMetal2 between the straps. The static IR-drop limit of the specification (2%
-per rail) is the block's own share. The chip's grid down to the TopMetal2 pins adds its own
-drop on top, and the two shares must together meet the chip's budget.
+them on TopMetal2 and joins them from its own grid there. Signals use Metal1 to Metal5 only, so
+the chip may route over the block on TopMetal1 and TopMetal2 between the straps. The static
+IR-drop limit of the specification (2% per rail) is the block's own share: the sign-off read
+0.14% (1.73 mV) with the straps fed along their length (r08). The chip's grid down to the
+TopMetal2 pins adds its own drop on top, and the two shares must together meet the chip's
+budget.
 
 Clocks and resets
 =================
@@ -45,11 +79,54 @@ Clocks and resets
      - at least 100 ns each. They release through synchronizers inside the block, which
        ``scan_mode`` bypasses
 
+The chip's clock tree must balance against the block's insertion delay, from the clock pin to
+the block's register clock pins. The table gives the mean and the range over the registers, as
+``scripts/timing_summary.py insertion`` reads them from the sign-off's timing tables (mode
+``func``; ``shift`` gives the same). The frozen figures come from the sign-off run of r08
+(``build/signoff/kpd``) and the ECO figures from r09 (``build/signoff/eco1``).
+
+.. list-table:: Clock insertion delay (ns), mean and range over the registers
+   :header-rows: 1
+   :widths: 12 16 36 36
+
+   * - Clock
+     - Corner
+     - Frozen set
+     - ECO set
+   * - ``clk``
+     - slow
+     - 2.270 (2.185 to 2.380)
+     - 2.351 (2.280 to 2.511)
+   * - ``clk``
+     - typical
+     - 1.476 (1.430 to 1.559)
+     - 1.526 (1.479 to 1.645)
+   * - ``clk``
+     - fast
+     - 1.029 (0.985 to 1.103)
+     - 1.060 (1.008 to 1.162)
+   * - ``pclk``
+     - slow
+     - 0.970 (0.962 to 0.978)
+     - 1.015 (1.004 to 1.026)
+   * - ``pclk``
+     - typical
+     - 0.644 (0.635 to 0.648)
+     - 0.671 (0.663 to 0.679)
+   * - ``pclk``
+     - fast
+     - 0.456 (0.444 to 0.461)
+     - 0.474 (0.463 to 0.481)
+
+The ECO set's tree is about 80 ps later at the slow corner, because its inverters and buffers of
+the smallest drive became the next size and its wires carry 12% more capacitance.
+
 Port budgets
 ============
 
-Port delays are counted from the mean clock arrival at the block's registers. The block
-assumes inputs driven by ``sg13g2_buf_4`` and the loads of the specification.
+Port delays count from the mean clock arrival at the block's registers. The block assumes
+inputs driven by ``sg13g2_buf_4`` and the loads below. The chip must drive the pins at least as
+hard and load them no more.
 
 .. list-table::
    :header-rows: 1
@@ -85,14 +162,31 @@ Test
 
 Scan shift runs with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 20 MHz. There are 16
 chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 shift on ``clk`` and chain 15 on
-``pclk``. The SRAM macros are not scanned, and their BIST ports are tied inactive inside the
+``pclk``. Both sets have the same chains, since the ECO leaves every flop in place: 16,794 scan
+flops, lengths 1,091, 1,090 (14 chains) and 443, as ``make scan`` and ``make eco_scan`` find by
+simulation. The SRAM macros are not scanned, and their BIST ports are tied inactive inside the
 block.
+
+What the block leaves to the chip
+=================================
+
+* Metal fill and density. The block has filler cells in every free site but no metal fill, and
+  the sign-off did not check density. The chip's fill must cover the block's area on every
+  layer, and the chip's density check covers it.
+* The process and temperature monitor in the north-east keep-out.
+* The drivers and loads at the ports, as in the port budgets above, and the derates of its own
+  timing: the timing models carry no clock-crossing exceptions and nearly equal early and late
+  tables.
+* Its clock tree's balance against the insertion delays above.
 
 Views
 =====
 
-The hand-off set is written by ``make views`` into ``build/flow/views`` from the routed
-database, and ``make check_views`` reads it back.
+``make views`` writes the frozen set into ``build/flow/views`` from the routed database, and
+``make views_eco`` writes the ECO set into ``build/eco/views`` from the ECO's database, with the
+updated kit's technology LEF and extraction rules. ``make check_views`` and ``make
+check_views_eco`` read them back. Each set holds the files below, and its ``kpd.views.txt``
+gives each file's size, SHA-256 and the command that made it.
 
 .. list-table::
    :header-rows: 1
@@ -111,15 +205,80 @@ database, and ``make check_views`` reads it back.
    * - ``kpd_slow.spef``, ``kpd_typ.spef``, ``kpd_fast.spef``
      - parasitics, capacitance scaled by 1.12, 1 and 0.88 as the sign-off corners take it
    * - ``kpd_func.sdc``, ``kpd_shift.sdc``
-     - the constraints of each mode, which source the sign-off command's ``sdc.tcl``
-   * - ``kpd.views.txt``
-     - each file with its size, SHA-256 and the command that made it
+     - the constraints of each mode, stand-alone: plain SDC with every port delay counted from
+       a named register clock pin of the routed tree (``-reference_pin``)
+
+The hand-off SDC is written from the project's constraints on the routed layout at the slow
+corner, and it reads in any SDC timing tool without the sign-off command's helper. The read-back
+check loads it in a plain timing session and compares it with the project's constraints read
+with the helper: the same clocks and constrained ports, 0 of 635 constraints different apart
+from the reference pin names, and the same worst setup and hold slack within 1 ps. The ``clk``
+reference pin can differ from the one the sign-off would pick, since two registers lie within
+0.3 ps of the mean arrival. The SDC was not checked at the typical and fast corners.
 
 The timing models are written from the func constraints without their ``set_driving_cell``
-lines, so the arcs start at an ideal input transition and the chip adds its own driver. They
-leave out the clock-crossing exceptions, and their early and late tables differ by about 2 ps,
-so the chip applies its own derates. ``check_views`` compares the slow and fast models: a
-model written with both corners loaded gives the fast view the slow minimum period, and fails
-it. The first views were written from the layout of commit 33a9897 (build/views/out): minimum
-clk period 7.38 ns slow, 3.08 ns fast, clk to ``kp_tdata[0]`` at 50 fF 3.83 ns slow, 1.55 ns fast.
-Whether a chip-level router reaches every pin of the abstract has not been tried.
+lines, so the arcs start at an ideal input transition and the chip adds its own driver.
+``check_views`` compares the slow and fast models, since a model written with both corners
+loaded gives the fast view the slow minimum period. For the ECO set it also compares the
+parasitics with the frozen set's: the total wire capacitance is 1.1255 times the frozen figure
+at every corner, the 12% of the update plus about 0.5% of the ECO's own wire, and the check
+fails on an ECO SPEF extracted with the kit's old rules (1.0049).
+
+From the frozen set to the ECO set
+==================================
+
+The ECO (``make eco``, ``eco/eco.tcl``) starts from the frozen routed database and keeps the
+outline, the pins and the 14 macros exactly. It changes only the cells below and the wires of
+their nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Change
+     - Cells
+     - Replacement
+   * - ``sg13g2_inv_1``
+     - 17,655
+     - ``sg13g2_inv_2`` in place
+   * - ``sg13g2_buf_1``
+     - 8,895
+     - ``sg13g2_buf_2`` in place (1,195 of them hold buffers)
+   * - ``sg13g2_nand4_1``
+     - 608
+     - ``sg13g2_and3_1`` into ``sg13g2_nand2_1``
+   * - ``sg13g2_nor4_1``, ``sg13g2_nor4_2``
+     - 146, 4
+     - ``sg13g2_or3_1`` into ``sg13g2_nor2_1`` or ``sg13g2_nor2_2``
+   * - repair on the updated parasitics
+     - 111 cells changed
+     - one hold buffer added, a few buffers sized up or inserted
+
+The swaps and splits changed 28,066 cells, which were legalized with every other cell locked,
+and 43,194 nets were routed again. The repair touched 17 more nets. The timing and power of the
+two sets, from the sign-off runs r08 and r09:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen set (r08)
+     - ECO set (r09)
+   * - Setup slack, func, slow / typical / fast
+     - +0.542 / +2.764 / +3.241 ns
+     - +0.555 / +2.658 / +3.184 ns
+   * - Hold slack, func, slow / typical / fast
+     - +0.182 / +0.111 / +0.052 ns
+     - +0.209 / +0.128 / +0.063 ns
+   * - Clock skew, clock slew
+     - 0.195 ns, 64 ps
+     - 0.231 ns, 67 ps
+   * - Power on the workload (clock tree)
+     - 248 mW (36 mW)
+     - 252 mW (38 mW)
+   * - Cell area, placed cells
+     - 2.298 mm2, 139,852
+     - 2.354 mm2, 140,671
+   * - Wire length, vias
+     - 7.32 m, 1,027,513
+     - 7.37 m, 1,042,361

@@ -4,7 +4,10 @@ Ernakulam-KPD: ports
 
 ``kpd`` has two streams on the core clock ``clk``, an APB slave on ``pclk``, and scan. The two
 clocks are asynchronous. Everything a port sees follows from the rules below and from the
-arithmetic, entry formats and merge rules in ``doc/plan.rst``.
+arithmetic, entry formats and merge rules in ``doc/plan.rst``. The ECO of the late kit update
+changed cells and wires only, so the frozen block and the ECO have the same ports, registers and
+behaviour, as the equivalence check of each netlist with the RTL shows (``make equiv``, ``make
+eco_equiv``).
 
 Ports
 =====

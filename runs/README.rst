@@ -103,7 +103,18 @@ same corner. Area is standard-cell area without macros.
      - 0 (sign-off drc)
      - 2.298
 
-Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``.
+   * - r09
+     - ECO of the late kit update on the r08 database, whole sign-off of the ECO
+     - SIGNOFF PASS (``kpd_eco``)
+     - +0.555 (updated kit)
+     - 0.000
+     - +0.209 (fast +0.063)
+     - 0 after detailed route
+     - 0 (sign-off drc)
+     - 2.354
 
-``signoff.csv`` is written by ``signoff run signoff/kpd.toml --record`` and holds the main figures
-that the sign-off's ``record`` check compares later runs with.
+Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``.
+
+``signoff.csv`` is written by ``signoff run signoff/kpd.toml --record`` (rows ``kpd``, r07) and
+``signoff run signoff/kpd_eco.toml --record`` (rows ``kpd_eco``, from the ECO database of r09) and
+holds the main figures that the sign-off's ``record`` check compares later runs with.

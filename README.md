@@ -10,41 +10,50 @@ IHP SG13G2 at 127.5 MHz, with APB registers on a 40 MHz clock, about 117,000 log
 
 <img src="doc/images/kpd_routed.png" width="420" alt="routed kpd block">
 
-**Signed off.** `make signoff` rebuilt the block from a clean state and the whole sign-off run
-gave SIGNOFF PASS, with every one of the project's own checks passing (runs/r08, build/signoff/kpd,
-design inputs of commit ef0290d). The ECO on the late kit update has not landed, so the
-hand-off set of the updated kit does not exist yet.
+**Signed off, frozen block and ECO.** The frozen block on the kit as installed gave SIGNOFF PASS
+(runs/r08, `build/signoff/kpd`, design inputs of commit ef0290d). The ECO of the late kit update,
+a scripted change of the frozen routed database with macros, pins and outline kept, gave SIGNOFF
+PASS against the same limits with its own configuration `signoff/kpd_eco.toml` (runs/r09,
+`build/signoff/eco1`, commit 1f507c4). Every own check of both passed. Release 1.0 is not
+declared yet: its `make signoff` run is under way.
 
 **RTL freeze.** The RTL is frozen as it stands in commit 51001b8, the last commit that changed
 `rtl/`. From here on an RTL change needs a reason from a report, a review or a failing test,
-and goes through the ECO flow once the block is signed off.
+and goes through the ECO flow as a patch in `eco/`. None was needed for the kit update.
 
 ## Targets and results
 
-| Target (specification) | Limit | Result | From |
-|---|---|---|---|
-| Throughput, lane cycles per tile | at most 4,096 | 2,048 x 2 = 4,096 | sign-off `bench` and `goals`, run `test=workload`, r08 |
-| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 7.843 ns, WNS >= 0 | +0.542 ns | sign-off `slack`, r08 (build/signoff/kpd) |
-| Hold at slow and fast, 50 ps uncertainty | WNS >= 0 | +0.182 ns slow, +0.052 ns fast | same |
-| Setup and hold in `shift` | met | +6.097 ns setup, +0.052 ns hold (fast) | same |
-| Clock skew, port skew, clock slew | port registers within 300 ps; slew 150 ps | 0.195 ns skew, 0.084 ns port skew, 64 ps slew | sign-off `clocks`, r08 |
-| Router violations, antennas, DRC, LVS | none | 0, 0, 0 (main and extra rules), LVS clean | sign-off `routing`, `antenna`, `drc`, `lvs`, r08 |
-| Static IR drop | 2% per rail | 0.14% (1.73 mV) | sign-off `ir`, r08 |
-| Power on the workload | not limited | 248 mW | sign-off `power`, r08 |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.4% branches | sign-off `coverage`, r08 |
-| Mutants caught | 85% of all, 70% of control | 100%, 100% | sign-off `mutants`, r08 |
-| Hold buffers | under 2% of cell area | 0.39% (1,213 buffers) | `make check_hold_share`, r08 |
-| Starting utilization | 62% | 61.9% | `make check_utilization`, r08 |
-| Macro clock advance (plan) | about 0.8 ns at slow | 0.813 ns slow, 0.346 ns fast | flow report of `make route`, r08 |
-| Scan chains | 16, every chain flushes | 16 chains, 16,794 flops, each passes a random stream | `make scan`, r08 |
-| Size | planned about 100,000 instances | 117,214 logic cells, 122,520 cells | sign-off `size`, r08 |
-| Pixel input, keypoint output, APB budgets | 3.1, 3.5, 11 ns | met | sign-off `slack` and `sdc`, r08 |
-| Sign-off (`signoff run signoff/kpd.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | runs/r08 |
-| ECO on the late kit update | signs off against the same targets | not landed | open |
+Each figure names its run. r08 is the frozen block's whole sign-off and r09 the ECO's, both
+described in `runs/`.
 
-The four-state reset check passes (`make xstate`), and the equivalence check proves the routed
-netlist equal to the RTL (`make equiv`). The design has one level, so the project needs no flat
-timing script across a hierarchy.
+| Target (specification) | Limit | Frozen block (r08) | ECO, updated kit (r09) |
+|---|---|---|---|
+| Throughput, lane cycles per tile (`bench`, `goals`) | at most 4,096 | 2,048 x 2 = 4,096 | 4,096 |
+| Die area, goal of the outline (`goals`) | at most 5,600,000 um2 | 5,583,070 um2 | 5,583,070 um2 |
+| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty (`slack`) | 7.843 ns, WNS >= 0 | +0.542 ns | +0.555 ns |
+| Hold at slow and fast, 50 ps uncertainty (`slack`) | WNS >= 0 | +0.182 ns, +0.052 ns | +0.209 ns, +0.063 ns |
+| Setup in `shift` (`slack`) | met | +6.097 ns | +5.985 ns |
+| Clock skew, port skew, clock slew (`clocks`) | port registers within 300 ps; slew 150 ps | 0.195 ns, 0.084 ns, 64 ps | 0.231 ns, 0.095 ns, 67 ps |
+| Router violations, antennas, DRC, LVS | none | 0, 0, 0 (main and extra rules), clean | 0, 0, 0 (main and extra rules), clean |
+| Static IR drop (`ir`) | 2% per rail | 0.14% | 0.14% |
+| Power on the workload (`power`) | ECO at most 260 mW (goal) | 248 mW | 252 mW |
+| Cell area (`placement`) | ECO at most 2,413,000 um2 (goal) | 2.298 mm2 | 2.354 mm2 |
+| Banned cells of the kit update | none in the ECO | 27,308 (before the update) | 0 (`make check_eco_cells`) |
+| Hold buffers, no delay cells | under 2% of cell area | 0.39% (1,213) | 0.47% (1,214) (`make check_eco_hold_share`) |
+| Macros, pins, outline as frozen | unchanged | | unchanged (`frozen`, `make check_eco_macros`) |
+| Coverage (`coverage`) | 90% of lines and branches | 99.8%, 99.4% | 99.8%, 99.4% |
+| Mutants caught (`mutants`) | 85% of all, 70% of control | 100%, 100% | 100%, 100% |
+| Starting utilization (`make check_utilization`) | 62% | 61.9% | same outline |
+| Macro clock advance (plan, flow report) | about 0.8 ns at slow | 0.813 ns slow, 0.346 ns fast | |
+| Scan chains (`make scan`, `make eco_scan`) | 16, every chain flushes | 16 chains, 16,794 flops | the same |
+| Equivalence with the RTL (`make equiv`, `make eco_equiv`) | equivalent | equivalent | equivalent |
+| Hand-off views read back (`make check_views`, `make check_views_eco`) | every check passes | pass | pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
+
+The frozen block's own scripts ran in r08 (scan, xstate, equiv, views, floorplan,
+utilization, hold share) and the ECO's in r09 (kit copy, banned cells, macros, hold share, scan,
+equivalence). The design has one level, so the project needs no flat timing script across a
+hierarchy.
 
 ## What is here
 
@@ -57,8 +66,9 @@ timing script across a hierarchy.
 | `constraints/` | `kpd_func.sdc` and `kpd_shift.sdc` |
 | `flow/` | the layout flow: ORFS settings and our floorplan, macro, pin, grid, scan, clock and routing scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, see `tools/README.rst` |
-| `signoff/` | the sign-off configuration, the locked limits, and `pending` |
-| `scripts/` | the project's own checks (floorplan, utilization, hold share, scan flop count) and CI |
+| `signoff/` | the sign-off configurations of the frozen block (`kpd.toml`) and of the ECO (`kpd_eco.toml`), the locked limits, and `pending` |
+| `eco/` | the late kit update: the script that writes the updated kit, the ECO script and their checks |
+| `scripts/` | the project's own checks (floorplan, utilization, hold share, scan flop count), the timing summary, the routing trial's top and CI |
 | `doc/` | `plan.rst` (the specification), `interface.rst` (ports and registers), `integration.rst`, `design_review.rst` |
 | `runs/` | the table of runs and a record of each that decided something |
 
@@ -77,22 +87,31 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's tests, checks that the generated cases are current, runs the sign-off
 command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesizes, places and
-routes the full design, streams its GDS, writes and reads back the hand-off views, runs `signoff run --early` on
-the placed DEF and the sign-off's layout checks on the routed one (placement, macros, grid,
-routing, slack, constraints, crossings, structure), then the project's own checks, each also on
-a bad input, which must fail: floorplan and chains, utilization, hold-buffer share, the
-four-state reset check, the scan shift through every chain, and the equivalence of the routed
-netlist with the RTL. It ends with a line `N passed, N failed`. Single steps: `make synth`,
-`make place`, `make route`, `make gds`, `make views`, `make bench`, `make scan`, `make equiv`,
-`make picture`. Results go to `build/`, which is never committed.
+routes the full design, streams its GDS, writes and reads back the hand-off views, routes the
+abstract in a small top (`make route_trial`), runs `signoff run --early` on the placed DEF and
+the sign-off's layout checks on the routed one (placement, macros, grid, routing, slack,
+constraints, crossings, structure), then the project's own checks: floorplan and chains,
+utilization, hold-buffer share, the four-state reset check, the scan shift through every chain,
+and the equivalence of the routed netlist with the RTL. It then runs the ECO through detailed
+routing and its GDS, the ECO's checks (the updated kit copy, banned cells, macros, hold share,
+scan shift, equivalence), the sign-off's layout checks on the ECO with its frozen start
+(`make eco_layout`), and the ECO's views. Each own check also runs on a bad input, which must
+fail. It ends with a line `N passed, N failed`. Single steps: `make synth`, `make place`, `make
+route`, `make gds`, `make views`, `make eco`, `make eco_gds`, `make views_eco`, `make bench`,
+`make scan`, `make equiv`, `make picture`. Results go to `build/`, which is never committed.
 
-`make signoff` removes the layout results, rebuilds everything from the RTL to the GDS and the
-views, and runs the whole sign-off and the project's own checks. It takes about two hours, most
-of it in the sign-off's DRC, and runs outside CI.
+Left out of CI, because they take too long: the sign-off's DRC, LVS, gate-level simulation,
+power, IR drop and `rtl` checks on either layout, which only `make signoff` runs.
+
+`make signoff` removes the layout results, rebuilds the frozen block from the RTL to the GDS and
+its views, then the ECO and its views, runs both whole sign-offs with `--release`, one after the
+other, and every own check of both, and writes the worst paths and clock insertion delays of
+each run (`make timing_summary`). It runs outside CI.
 
 ## Open items
 
-`signoff/pending` is empty. Open beyond it: the ECO on the late kit update and its hand-off
-set. The sign-off does not check metal density, since the layout has filler cells and no metal
-fill, and the `rtl` check rests on random cycles for 2,628 of its 54,752 compare points (the
-horizontal filters' products), as runs/r08 says.
+`signoff/pending` is empty. The sign-off does not check metal density, since the layout has
+filler cells and no metal fill, and the `rtl` check rests on random cycles for about 2,620 of
+its 54,752 compare points (the horizontal filters' products), as runs/r08 and r09 say. The
+sign-off has no check for banned cells, so the project's `check_eco_cells` stands in. The
+hand-off SDC was checked at the slow corner only.
