@@ -23,6 +23,14 @@ about two minutes. Its stages, each saved as a database in
 * ``route`` (``eco_3_route.odb``): detailed routing of the cleared nets, filler cells, and the
   extracted timing on the updated rules.
 
+A first version of the script ran in ``build/eco-proto`` (eight ECO runs and eight GDS runs)
+while its repair options were set. Its last run gave the figures of the table below. One of its
+GDS runs failed in the merge step, and its log does not give the cause. Two short sign-off runs
+followed this one: ``--only placement,record`` failed because ``runs/signoff.csv`` had no row for
+``kpd_eco`` (``build/signoff/rec-test``), and ``--only bench,size,placement,slack,sdc,
+constrained,exceptions,power,routing,goals --record`` wrote those rows
+(``build/signoff/eco-record``, SIGNOFF PARTIAL, every check that ran passed).
+
 Violations by class
 ===================
 
