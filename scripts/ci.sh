@@ -20,6 +20,27 @@ step() {
   fi
 }
 
+# Runs two steps side by side and counts both. The sign-off's layout checks of
+# the frozen block and of the ECO take about ten minutes each and hold about
+# 14 GB each, so they share the machine.
+step_pair() {
+  local first=$1 second=$2 words=$3
+  shift 3
+  ( step "$first" "${@:1:$words}" ) > "build/ci/$first.step" &
+  local pid=$!
+  shift "$words"
+  ( step "$second" "$@" ) > "build/ci/$second.step"
+  wait $pid
+  for name in "$first" "$second"; do
+    cat "build/ci/$name.step"
+    if grep -q "^PASS $name " "build/ci/$name.step"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+  done
+}
+
 # a sign-off run exits 0 on PASS, OPEN (every miss listed) and PARTIAL, 1 on FAIL, 2 on ERROR
 signoff_step() {
   local out=$1
@@ -27,7 +48,9 @@ signoff_step() {
   signoff run signoff/kpd.toml --out "$out" "$@"
 }
 
-for check in ${CI_CHECKS:-model cases function synth place route views views_bad route_trial route_trial_bad early layout floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad scan scan_bad equiv eco eco_kit eco_kit_bad eco_cells eco_cells_bad eco_macros eco_macros_bad eco_hold_share eco_hold_share_bad eco_scan eco_scan_bad eco_layout eco_equiv eco_views eco_views_bad}; do
+layout_checks=placement,macros,grid,routing,slack,sdc,constrained,exceptions,crossings,structure
+
+for check in ${CI_CHECKS:-model cases function synth place route views views_bad route_trial route_trial_bad early floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad scan scan_bad equiv eco eco_kit eco_kit_bad eco_cells eco_cells_bad eco_macros eco_macros_bad eco_hold_share eco_hold_share_bad eco_scan eco_scan_bad layouts eco_equiv eco_views eco_views_bad}; do
   case $check in
     model)           step model python3 -m pytest -q model ;;
     cases)           step cases make check-cases ;;
@@ -40,7 +63,9 @@ for check in ${CI_CHECKS:-model cases function synth place route views views_bad
     route_trial)     step route_trial make route_trial ;;
     route_trial_bad) step route_trial_bad make test_route_trial ;;
     early)           step early signoff run signoff/kpd.toml --early build/flow/results/place/kpd.def --out build/signoff/ci-early ;;
-    layout)          step layout signoff_step build/signoff/ci-layout --only placement,macros,grid,routing,slack,sdc,constrained,exceptions,crossings,structure ;;
+    layout)          step layout signoff_step build/signoff/ci-layout --only $layout_checks ;;
+    layouts)         step_pair layout eco_layout 4 signoff_step build/signoff/ci-layout --only $layout_checks \
+                       make eco_layout ECO_LAYOUT_OUT=build/signoff/ci-eco-layout ;;
     floorplan)       step floorplan make check_floorplan ;;
     floorplan_bad)   step floorplan_bad make test_check_floorplan ;;
     utilization)     step utilization make check_utilization ;;
