@@ -83,7 +83,8 @@ The chip's clock tree must balance against the block's insertion delay, from the
 the block's register clock pins. The table gives the mean and the range over the registers, as
 ``scripts/timing_summary.py insertion`` reads them from the sign-off's timing tables (mode
 ``func``; ``shift`` gives the same). The frozen figures come from the sign-off run of r08
-(``build/signoff/kpd``) and the ECO figures from r09 (``build/signoff/eco1``).
+(``build/signoff/kpd``) and the ECO figures from r09 (``build/signoff/eco1``). The release run
+r10 gave the same figures to the picosecond.
 
 .. list-table:: Clock insertion delay (ns), mean and range over the registers
    :header-rows: 1
@@ -184,9 +185,11 @@ Views
 
 ``make views`` writes the frozen set into ``build/flow/views`` from the routed database, and
 ``make views_eco`` writes the ECO set into ``build/eco/views`` from the ECO's database, with the
-updated kit's technology LEF and extraction rules. ``make check_views`` and ``make
-check_views_eco`` read them back. Each set holds the files below, and its ``kpd.views.txt``
-gives each file's size, SHA-256 and the command that made it.
+updated kit's technology LEF and extraction rules. The frozen set belongs to the sign-off run of
+``signoff/kpd.toml`` and the ECO set to that of ``signoff/kpd_eco.toml``, both in the release
+run r10 (commit 37423d6), which rebuilt the layouts of r08 and r09 unchanged. ``make
+check_views`` and ``make check_views_eco`` read them back. Each set holds the files below, and
+its ``kpd.views.txt`` gives each file's size, SHA-256 and the command that made it.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ RTL freeze
 ==========
 
 The RTL is frozen as it stands in commit 51001b8, the last commit that changed ``rtl/``. Runs
-r05 and later were made on that RTL. After the freeze an RTL change needs a reason from a report,
+r05 and later were made on that RTL. Release 1.0 is run r10, on commit 37423d6. After the freeze an RTL change needs a reason from a report,
 a review or a failing test.
 
 Table
@@ -113,7 +113,17 @@ same corner. Area is standard-cell area without macros.
      - 0 (sign-off drc)
      - 2.354
 
-Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``.
+   * - r10
+     - release 1.0: ``make signoff`` on a clean clone, both sign-offs with ``--release``
+     - SIGNOFF PASS (``kpd`` and ``kpd_eco``)
+     - +0.542, ECO +0.555
+     - 0.000
+     - +0.182 (fast +0.052), ECO +0.209 (fast +0.063)
+     - 0 after detailed route
+     - 0 (sign-off drc, main rules)
+     - 2.298, ECO 2.354
+
+Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``, ``r10_release.rst``.
 
 ``signoff.csv`` is written by ``signoff run signoff/kpd.toml --record`` (rows ``kpd``, r07) and
 ``signoff run signoff/kpd_eco.toml --record`` (rows ``kpd_eco``, from the ECO database of r09) and

@@ -10,12 +10,15 @@ IHP SG13G2 at 127.5 MHz, with APB registers on a 40 MHz clock, about 117,000 log
 
 <img src="doc/images/kpd_routed.png" width="420" alt="routed kpd block">
 
-**Signed off, frozen block and ECO.** The frozen block on the kit as installed gave SIGNOFF PASS
-(runs/r08, `build/signoff/kpd`, design inputs of commit ef0290d). The ECO of the late kit update,
-a scripted change of the frozen routed database with macros, pins and outline kept, gave SIGNOFF
-PASS against the same limits with its own configuration `signoff/kpd_eco.toml` (runs/r09,
-`build/signoff/eco1`, commit 1f507c4). Every own check of both passed. Release 1.0 is not
-declared yet: its `make signoff` run is under way.
+**Release 1.0, signed off.** `make signoff` on a clean clone of commit 37423d6 rebuilt the
+frozen block and the ECO of the late kit update, both hand-off sets and both sign-offs, and
+`signoff run --release` gave **SIGNOFF PASS kpd: 30 passed** and **SIGNOFF PASS kpd_eco: 31
+passed**, with every own check of both passing (runs/r10, `build/signoff/kpd` and
+`build/signoff/kpd_eco`). The frozen set is for the kit as installed, and the ECO set for the
+updated kit: chip integration takes the one that matches its kit (`doc/integration.rst`). The
+ECO is a scripted change of the frozen routed database (`eco/`), with macros, pins and outline
+kept. Before the release, the whole non-release runs r08 (frozen) and r09 (ECO) passed with the
+kit's extra DRC rules as well, which a release run of this size leaves out.
 
 **RTL freeze.** The RTL is frozen as it stands in commit 51001b8, the last commit that changed
 `rtl/`. From here on an RTL change needs a reason from a report, a review or a failing test,
@@ -24,7 +27,8 @@ and goes through the ECO flow as a patch in `eco/`. None was needed for the kit 
 ## Targets and results
 
 Each figure names its run. r08 is the frozen block's whole sign-off and r09 the ECO's, both
-described in `runs/`.
+with the extra DRC rules. The release run r10 rebuilt both from commit 37423d6 and gave the same
+figures in every column, so each figure below also comes from r10.
 
 | Target (specification) | Limit | Frozen block (r08) | ECO, updated kit (r09) |
 |---|---|---|---|
@@ -48,11 +52,11 @@ described in `runs/`.
 | Scan chains (`make scan`, `make eco_scan`) | 16, every chain flushes | 16 chains, 16,794 flops | the same |
 | Equivalence with the RTL (`make equiv`, `make eco_equiv`) | equivalent | equivalent | equivalent |
 | Hand-off views read back (`make check_views`, `make check_views_eco`) | every check passes | pass | pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (r08, and r10 with `--release`) | SIGNOFF PASS, 31 passed (r09, and r10 with `--release`) |
 
-The frozen block's own scripts ran in r08 (scan, xstate, equiv, views, floorplan,
-utilization, hold share) and the ECO's in r09 (kit copy, banned cells, macros, hold share, scan,
-equivalence). The design has one level, so the project needs no flat timing script across a
+The own scripts of both ran in r10 after the sign-offs: for the frozen block scan, xstate,
+equivalence, views, floorplan, utilization and hold share, and for the ECO the kit copy, banned
+cells, macros, hold share, views, scan and equivalence. The design has one level, so the project needs no flat timing script across a
 hierarchy.
 
 ## What is here
@@ -106,7 +110,8 @@ power, IR drop and `rtl` checks on either layout, which only `make signoff` runs
 `make signoff` removes the layout results, rebuilds the frozen block from the RTL to the GDS and
 its views, then the ECO and its views, runs both whole sign-offs with `--release`, one after the
 other, and every own check of both, and writes the worst paths and clock insertion delays of
-each run (`make timing_summary`). It runs outside CI.
+each run (`make timing_summary`). It took 69 minutes in r10, half an hour for each sign-off run,
+and runs outside CI.
 
 ## Open items
 
