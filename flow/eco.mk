@@ -165,7 +165,7 @@ eco_signoff_run:
 		status=$$?; tail -n 45 $(ECO_SIGNOFF_OUT).log; exit $$status
 
 # Own checks on the ECO's layout and netlist, as on the frozen block's
-.PHONY: check_eco_hold_share test_check_eco_hold_share eco_scan eco_scan_bad eco_equiv eco_layout
+.PHONY: check_eco_hold_share test_check_eco_hold_share eco_scan eco_scan_bad eco_equiv eco_equiv_bad eco_layout
 
 check_eco_hold_share: $(ECO_DEF)
 	python3 $(KPD_ROOT)/scripts/hold_share.py --def $(ECO_DEF) --lef $(LAYOUT_LEFS)
@@ -194,3 +194,14 @@ ECO_LAYOUT_OUT ?= build/signoff/kpd_eco-layout
 eco_layout:
 	cd $(KPD_ROOT) && signoff run signoff/kpd_eco.toml -D eco=$(ECO_LAYOUT) -D layout=$(ECO_FROZEN_LAYOUT) \
 		-j $(SIGNOFF_THREADS) --only $(ECO_LAYOUT_CHECKS) --out $(ECO_LAYOUT_OUT)
+
+# The equivalence check must fail on a copy of the ECO's netlist in which the
+# first split gate's three-input AND became an OR
+eco_equiv_bad: $(ECO_DEF)
+	mkdir -p $(ECO_BUILD)/bad
+	sed '0,/ sg13g2_and3_1 eco_split_/s// sg13g2_or3_1 eco_split_/' $(ECO_NETLIST) > $(ECO_BUILD)/bad/kpd_equiv.v
+	! cmp -s $(ECO_NETLIST) $(ECO_BUILD)/bad/kpd_equiv.v
+	$(MAKE) -C $(KPD_ROOT) --no-print-directory equiv EQUIV_NETLIST=$(abspath $(ECO_BUILD))/bad/kpd_equiv.v \
+		EQUIV_DIR=$(shell realpath -m $(ECO_BUILD))/equiv-bad > $(ECO_BUILD)/bad/equiv.log 2>&1; \
+		status=$$?; tail -3 $(ECO_BUILD)/bad/equiv.log; \
+		test $$status -ne 0 && ! grep -q 'Verdict: EQUIVALENT' $(ECO_BUILD)/bad/equiv.log

@@ -210,8 +210,11 @@ only) wrote while this run's DRC went on. The own checks on the same database:
      - pass: 0.47% (1,214 hold buffers, 11,035 um2 of 2.354 mm2)
    * - ``eco_scan``, ``eco_scan_bad``
      - pass: 16 chains, 16,794 flops; the check fails on chain 7 with a skipped link
-   * - ``eco_equiv``
-     - pass: the ECO netlist equals the RTL, 25 s
+   * - ``eco_equiv``, ``eco_equiv_bad``
+     - pass: the ECO netlist equals the RTL, 25 s. On a copy with the first split gate's AND made
+       an OR the checker gave ``INCONCLUSIVE`` (exit 2) after 714 s, no relation between the
+       registers found, so the target failed as it must, but without a counterexample. The bad
+       input stays out of CI for its run time.
 
 .. list-table:: Figures, from build/signoff/eco1/report.json against r08
    :header-rows: 1

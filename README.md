@@ -105,7 +105,9 @@ route`, `make gds`, `make views`, `make eco`, `make eco_gds`, `make views_eco`, 
 `make scan`, `make equiv`, `make picture`. Results go to `build/`, which is never committed.
 
 Left out of CI, because they take too long: the sign-off's DRC, LVS, gate-level simulation,
-power, IR drop and `rtl` checks on either layout, which only `make signoff` runs.
+power, IR drop and `rtl` checks on either layout, which only `make signoff` runs, and `make
+eco_equiv_bad`, the equivalence check's bad input, which ran 12 minutes to an undecided verdict
+(runs/r09).
 
 `make signoff` removes the layout results, rebuilds the frozen block from the RTL to the GDS and
 its views, then the ECO and its views, runs both whole sign-offs with `--release`, one after the
