@@ -6,8 +6,8 @@ RTL freeze
 ==========
 
 The RTL is frozen as it stands in commit 51001b8, the last commit that changed ``rtl/``. Runs
-r05 and later were made on that RTL. Release 1.0 is run r10, on commit 37423d6. After the freeze an RTL change needs a reason from a report,
-a review or a failing test.
+r05 and later were made on that RTL. Release 1.0 is run r10, on commit 37423d6. After the freeze
+an RTL change needs a reason from a report, a review or a failing test.
 
 Table
 =====

@@ -16,6 +16,8 @@ frozen block and the ECO of the late kit update, both hand-off sets and both sig
 passed**, with every own check of both passing (runs/r10, `build/signoff/kpd` and
 `build/signoff/kpd_eco`). The frozen set is for the kit as installed, and the ECO set for the
 updated kit: chip integration takes the one that matches its kit (`doc/integration.rst`). The
+frozen set (`make views`) belongs to the r10 run of `signoff/kpd.toml`, and the ECO set (`make
+views_eco`) to the r10 run of `signoff/kpd_eco.toml`. The
 ECO is a scripted change of the frozen routed database (`eco/`), with macros, pins and outline
 kept. Before the release, the whole non-release runs r08 (frozen) and r09 (ECO) passed with the
 kit's extra DRC rules as well, which a release run of this size leaves out.
