@@ -106,7 +106,9 @@ fail. It ends with a line `N passed, N failed`. Single steps: `make synth`, `mak
 route`, `make gds`, `make views`, `make eco`, `make eco_gds`, `make views_eco`, `make bench`,
 `make scan`, `make equiv`, `make picture`. Results go to `build/`, which is never committed.
 
-Left out of CI, because they take too long: the sign-off's DRC, LVS, gate-level simulation,
+A dry run of `.ci/run` on a clean clone of commit 8dcaf89, with an empty HOME, printed "38
+passed, 0 failed" in 28 minutes, 19 of them in the two sign-off layout runs, which go side by
+side. Left out of CI, because they take too long: the sign-off's DRC, LVS, gate-level simulation,
 power, IR drop and `rtl` checks on either layout, which only `make signoff` runs, and `make
 eco_equiv_bad`, the equivalence check's bad input, which ran 12 minutes to an undecided verdict
 (runs/r09).
