@@ -17,9 +17,8 @@ passed**, with every own check of both passing (runs/r10, `build/signoff/kpd` an
 `build/signoff/kpd_eco`). The frozen set is for the kit as installed, and the ECO set for the
 updated kit: chip integration takes the one that matches its kit (`doc/integration.rst`). The
 frozen set (`make views`) belongs to the r10 run of `signoff/kpd.toml`, and the ECO set (`make
-views_eco`) to the r10 run of `signoff/kpd_eco.toml`. The
-ECO is a scripted change of the frozen routed database (`eco/`), with macros, pins and outline
-kept. Before the release, the whole non-release runs r08 (frozen) and r09 (ECO) passed with the
+views_eco`) to the r10 run of `signoff/kpd_eco.toml`. The ECO is a scripted change of the
+frozen routed database (`eco/`), with macros, pins and outline kept. Before the release, the whole non-release runs r08 (frozen) and r09 (ECO) passed with the
 kit's extra DRC rules as well, which a release run of this size leaves out.
 
 **RTL freeze.** The RTL is frozen as it stands in commit 51001b8, the last commit that changed
@@ -107,7 +106,7 @@ route`, `make gds`, `make views`, `make eco`, `make eco_gds`, `make views_eco`, 
 `make scan`, `make equiv`, `make picture`. Results go to `build/`, which is never committed.
 
 A dry run of `.ci/run` on a clean clone of commit 8dcaf89, with an empty HOME, printed "38
-passed, 0 failed" in 28 minutes, 19 of them in the two sign-off layout runs, which go side by
+passed, 0 failed" in 28 minutes, ten of them in the two sign-off layout runs, which go side by
 side. Left out of CI, because they take too long: the sign-off's DRC, LVS, gate-level simulation,
 power, IR drop and `rtl` checks on either layout, which only `make signoff` runs, and `make
 eco_equiv_bad`, the equivalence check's bad input, which ran 12 minutes to an undecided verdict
