@@ -5,6 +5,8 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/spares.mk
+include flow/spares_check.mk
 include flow/route_trial.mk
 include flow/signoff.mk
 
