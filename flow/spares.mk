@@ -117,3 +117,81 @@ $(FIX_GDS): $(FIX_DEF)
 	mkdir -p $(FIX_ORFS_WORK)/logs/ihp-sg13g2/kpd/trial $(FIX_ORFS_WORK)/reports/ihp-sg13g2/kpd/trial
 	$(FIX_ORFS_MAKE) do-gds
 	cp $(FIX_ORFS_RESULTS)/6_final.gds $@
+
+# Hand-off set 1.1: the 1.1 database with the updated kit, as the ECO set,
+# and the spare list. Its check holds the total wire capacitance of each
+# corner against the ECO set's. The spares' tie and clock wires and the
+# decap's Metal1 under existing wires add about 0.9%, so a SPEF without
+# them (ratio 1) must fail.
+VIEWS_SPARES_DIR ?= $(SPARES_BUILD)/views
+VIEWS_SPARES_BAD_DIR ?= $(VIEWS_SPARES_DIR)-bad
+VIEWS_SPARES_ODB = $(SPARES_ORFS_RESULTS)/6_final.odb
+VIEWS_SPARES_GDS = $(SPARES_GDS)
+VIEWS_SPARES_NETLIST = $(SPARES_NETLIST)
+VIEWS_SPARES_TECH_LEF = $(VIEWS_ECO_TECH_LEF)
+VIEWS_SPARES_RCX_RULES = $(VIEWS_ECO_RCX_RULES)
+VIEWS_SPARES_LIBS_slow = $(ECO_SLOW_LIBS)
+VIEWS_SPARES_LIBS_fast = $(ECO_FAST_LIBS)
+VIEWS_SPARES_LIBS_typ = $(ECO_TYP_LIBS)
+VIEWS_SPARES_CAPACITANCE_RATIO := 1.003 1.020
+VIEWS_SPARES_CHECK_ENV = FROZEN_VIEWS_DIR=$(VIEWS_ECO_DIR) CAPACITANCE_RATIO="$(VIEWS_SPARES_CAPACITANCE_RATIO)"
+
+VIEWS_FILES_SHARED := $(VIEWS_FILES)
+VIEWS_FILES += kpd_spares.tsv
+$(eval $(call views_set,views_spares,VIEWS_SPARES))
+VIEWS_FILES := $(VIEWS_FILES_SHARED)
+
+$(VIEWS_SPARES_DIR)/kpd_spares.tsv: $(VIEWS_SPARES_DIR)/run/inputs.ok $(SPARES_LIST)
+	$(call views_record,VIEWS_SPARES,kpd_spares.tsv,cp $(SPARES_LIST) $@)
+	sh $(VIEWS_SPARES_DIR)/run/cmd/kpd_spares.tsv.cmd
+	test -s $@
+
+.PHONY: test_check_views_spares
+
+# The check must fail on the ECO set's slow SPEF in place of the 1.1 set's,
+# which lacks the spares' wires
+test_check_views_spares:
+	rm -rf $(VIEWS_SPARES_BAD_DIR)
+	$(call views_bad_copy,$(VIEWS_SPARES_DIR),$(VIEWS_SPARES_BAD_DIR)/eco)
+	rm $(VIEWS_SPARES_BAD_DIR)/eco/kpd_slow.spef
+	cp $(VIEWS_ECO_DIR)/kpd_slow.spef $(VIEWS_SPARES_BAD_DIR)/eco/kpd_slow.spef
+	$(call views_check_fails,VIEWS_SPARES,$(VIEWS_SPARES_BAD_DIR)/eco,capacitance)
+
+# Wiring of the metal-only change against the 1.1 layout: nets rerouted and
+# the layers of the difference
+.PHONY: metal_fix_compare metal_fix_signoff spares_signoff_run spares_layout
+
+metal_fix_compare: $(FIX_DEF)
+	python3 $(ECO_SOURCE_DIR)/compare_routing.py --before $(SPARES_DEF) --after $(FIX_DEF) > $(FIX_REPORTS)/routing_changes.txt
+	head -2 $(FIX_REPORTS)/routing_changes.txt
+
+# Sign-off of 1.1 against the ECO's layout, and of the metal-only change
+# against 1.1
+SPARES_LAYOUT = $(patsubst $(KPD_ROOT)/%,%,$(abspath $(SPARES_BUILD)))
+SPARES_SIGNOFF_VARS = -D spares=$(SPARES_LAYOUT) -D eco=$(ECO_LAYOUT) -D layout=$(ECO_FROZEN_LAYOUT)
+SPARES_SIGNOFF_OUT ?= build/signoff/kpd_spares
+SPARES_LAYOUT_CHECKS ?= frozen,placement,macros,grid,routing,slack,sdc,constrained,exceptions,crossings,structure
+SPARES_LAYOUT_OUT ?= build/signoff/kpd_spares-layout
+FIX_CHECKS := frozen,routing,antenna,slack,equiv
+FIX_SIGNOFF_OUT ?= build/signoff/kpd_spares_trial
+
+spares_signoff_run:
+	mkdir -p $(dir $(KPD_ROOT)/$(SPARES_SIGNOFF_OUT))
+	cd $(KPD_ROOT) && signoff run signoff/kpd_spares.toml $(SPARES_SIGNOFF_VARS) \
+		-j $(SIGNOFF_THREADS) $(SIGNOFF_RELEASE) --out $(SPARES_SIGNOFF_OUT) > $(SPARES_SIGNOFF_OUT).log 2>&1; \
+		status=$$?; tail -n 45 $(SPARES_SIGNOFF_OUT).log; exit $$status
+
+spares_layout:
+	cd $(KPD_ROOT) && signoff run signoff/kpd_spares.toml $(SPARES_SIGNOFF_VARS) \
+		-j $(SIGNOFF_THREADS) --only $(SPARES_LAYOUT_CHECKS) --out $(SPARES_LAYOUT_OUT)
+
+metal_fix_signoff:
+	cd $(KPD_ROOT) && signoff run signoff/kpd_spares_trial.toml $(SPARES_SIGNOFF_VARS) \
+		-D trial=$(patsubst $(KPD_ROOT)/%,%,$(abspath $(FIX_BUILD))) \
+		-j $(SIGNOFF_THREADS) --only $(FIX_CHECKS) --out $(FIX_SIGNOFF_OUT)
+
+# Scan shift through every chain of the 1.1 netlist: the spare flops stay off
+.PHONY: spares_scan
+
+spares_scan: $(SPARES_DEF)
+	$(KPD_ROOT)/tools/scan_shift.sh --netlist $(SPARES_NETLIST) --build $(SPARES_BUILD)/scan
