@@ -1,16 +1,18 @@
 # Sign-off of kpd from a clean state: the layout flow, the ECO of the late kit
-# update, both sets of hand-off views, both sign-off runs and the project's own checks
+# update, release 1.1 with its metal-only trial, the three sets of hand-off
+# views, the three sign-off runs and the project's own checks
 
 SIGNOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SIGNOFF_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/kpd
 SIGNOFF_RELEASE ?= --release
-SIGNOFF_STAGES = synth place cts global_route route gds views eco_platform eco eco_gds views_eco
-SIGNOFF_RUNS = signoff_run eco_signoff_run
+SIGNOFF_STAGES = synth place cts global_route route gds views eco_platform eco eco_gds views_eco \
+	spares spares_gds views_spares metal_fix
+SIGNOFF_RUNS = signoff_run eco_signoff_run spares_signoff_run metal_fix_signoff
 SIGNOFF_CHECKS = check_floorplan check_utilization check_hold_share check_views xstate scan equiv \
 	check_eco_kit check_eco_cells check_eco_macros check_eco_hold_share check_views_eco eco_scan eco_equiv \
-	timing_summary
+	check_release_1_0 check_spares check_views_spares spares_scan metal_fix_compare timing_summary
 
 # The sign-off reads the layout from its variable, so it follows FLOW_BUILD.
 SIGNOFF_LAYOUT = $(patsubst $(SIGNOFF_ROOT)/%,%,$(abspath $(FLOW_BUILD)))
@@ -22,7 +24,7 @@ SIGNOFF_LAYOUT = $(patsubst $(SIGNOFF_ROOT)/%,%,$(abspath $(FLOW_BUILD)))
 # after a failure, and the target still fails at the end. The two runs go one
 # after the other, because each holds about 27 GB while its DRC runs.
 signoff:
-	rm -rf $(FLOW_BUILD) $(ECO_BUILD)
+	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(SPARES_BUILD)
 	$(MAKE) -j1 -C $(SIGNOFF_ROOT) -f $(SIGNOFF_MAKEFILE) $(SIGNOFF_STAGES)
 	$(MAKE) -j1 -k -C $(SIGNOFF_ROOT) -f $(SIGNOFF_MAKEFILE) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 
@@ -32,11 +34,32 @@ signoff_run:
 		$(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 		status=$$?; tail -n 45 $(SIGNOFF_OUT).log; exit $$status
 
-# Worst paths by group and clock insertion delays of both runs
+# Worst paths by group and clock insertion delays of the three runs
 timing_summary:
-	cd $(SIGNOFF_ROOT) && for run in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT); do \
+	cd $(SIGNOFF_ROOT) && for run in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(SPARES_SIGNOFF_OUT); do \
 		python3 scripts/timing_summary.py paths --run $$run > $$run.paths.txt && \
 		python3 scripts/timing_summary.py insertion --run $$run > $$run.insertion.txt && \
 		python3 scripts/timing_summary.py insertion --run $$run --mode shift >> $$run.insertion.txt && \
 		cat $$run.paths.txt $$run.insertion.txt || exit 1; \
 	done
+
+# Release 1.0 stays as it was: both of its view sets, rebuilt, must hash as
+# in run r10 (GDS without their write dates). The check must fail on a copy
+# of the ECO set with one line added to its netlist.
+RELEASE_1_0_CHECK = python3 $(SIGNOFF_ROOT)/scripts/compare_views.py
+
+.PHONY: check_release_1_0 test_check_release_1_0
+
+check_release_1_0:
+	$(RELEASE_1_0_CHECK) --dir $(VIEWS_DIR) --reference $(SIGNOFF_ROOT)/runs/r10_views_kpd.tsv
+	$(RELEASE_1_0_CHECK) --dir $(VIEWS_ECO_DIR) --reference $(SIGNOFF_ROOT)/runs/r10_views_kpd_eco.tsv
+
+test_check_release_1_0:
+	rm -rf $(VIEWS_ECO_BAD_DIR)/release
+	$(call views_bad_copy,$(VIEWS_ECO_DIR),$(VIEWS_ECO_BAD_DIR)/release)
+	rm $(VIEWS_ECO_BAD_DIR)/release/kpd.v
+	{ cat $(VIEWS_ECO_DIR)/kpd.v; echo '// changed'; } > $(VIEWS_ECO_BAD_DIR)/release/kpd.v
+	$(RELEASE_1_0_CHECK) --dir $(VIEWS_ECO_BAD_DIR)/release --reference $(SIGNOFF_ROOT)/runs/r10_views_kpd_eco.tsv \
+		> $(VIEWS_ECO_BAD_DIR)/release/check.log; \
+		status=$$?; tail -1 $(VIEWS_ECO_BAD_DIR)/release/check.log; \
+		test $$status -eq 1 && grep -q '^FAIL  kpd.v:' $(VIEWS_ECO_BAD_DIR)/release/check.log
