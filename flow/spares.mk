@@ -190,8 +190,11 @@ metal_fix_signoff:
 		-D trial=$(patsubst $(KPD_ROOT)/%,%,$(abspath $(FIX_BUILD))) \
 		-j $(SIGNOFF_THREADS) --only $(FIX_CHECKS) --out $(FIX_SIGNOFF_OUT)
 
-# Scan shift through every chain of the 1.1 netlist: the spare flops stay off
+# Scan shift through every chain of the 1.1 netlist, with the spare flops,
+# which stay off the chains, left out of the count
 .PHONY: spares_scan
 
 spares_scan: $(SPARES_DEF)
-	$(KPD_ROOT)/tools/scan_shift.sh --netlist $(SPARES_NETLIST) --build $(SPARES_BUILD)/scan
+	mkdir -p $(SPARES_BUILD)/scan
+	python3 $(ECO_SOURCE_DIR)/without_spare_flops.py $(SPARES_NETLIST) $(SPARES_BUILD)/scan/kpd_chains.v
+	$(KPD_ROOT)/tools/scan_shift.sh --netlist $(SPARES_BUILD)/scan/kpd_chains.v --build $(SPARES_BUILD)/scan

@@ -21,8 +21,8 @@ step() {
 }
 
 # Runs two steps side by side and counts both. The sign-off's layout checks of
-# the frozen block and of the ECO take about ten minutes each and hold about
-# 14 GB each, so they share the machine.
+# the frozen block and of release 1.1 take about ten minutes each and hold
+# about 14 GB each, so they share the machine.
 step_pair() {
   local first=$1 second=$2 words=$3
   shift 3
@@ -50,7 +50,7 @@ signoff_step() {
 
 layout_checks=placement,macros,grid,routing,slack,sdc,constrained,exceptions,crossings,structure
 
-for check in ${CI_CHECKS:-model cases function synth place route views views_bad route_trial route_trial_bad early floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad scan scan_bad equiv eco eco_kit eco_kit_bad eco_cells eco_cells_bad eco_macros eco_macros_bad eco_hold_share eco_hold_share_bad eco_scan eco_scan_bad layouts eco_equiv eco_views eco_views_bad}; do
+for check in ${CI_CHECKS:-model cases function synth place route views views_bad route_trial route_trial_bad early floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad scan scan_bad equiv eco eco_kit eco_kit_bad eco_cells eco_cells_bad eco_macros eco_macros_bad eco_hold_share eco_hold_share_bad eco_scan eco_scan_bad eco_views eco_views_bad release_1_0 release_1_0_bad spares spares_check spares_check_bad spares_views spares_views_bad spares_scan floorplan_picture floorplan_picture_bad metal_fix layouts eco_equiv}; do
   case $check in
     model)           step model python3 -m pytest -q model ;;
     cases)           step cases make check-cases ;;
@@ -64,8 +64,8 @@ for check in ${CI_CHECKS:-model cases function synth place route views views_bad
     route_trial_bad) step route_trial_bad make test_route_trial ;;
     early)           step early signoff run signoff/kpd.toml --early build/flow/results/place/kpd.def --out build/signoff/ci-early ;;
     layout)          step layout signoff_step build/signoff/ci-layout --only $layout_checks ;;
-    layouts)         step_pair layout eco_layout 4 signoff_step build/signoff/ci-layout --only $layout_checks \
-                       make eco_layout ECO_LAYOUT_OUT=build/signoff/ci-eco-layout ;;
+    layouts)         step_pair layout spares_layout 4 signoff_step build/signoff/ci-layout --only $layout_checks \
+                       make spares_layout SPARES_LAYOUT_OUT=build/signoff/ci-spares-layout ;;
     floorplan)       step floorplan make check_floorplan ;;
     floorplan_bad)   step floorplan_bad make test_check_floorplan ;;
     utilization)     step utilization make check_utilization ;;
@@ -92,6 +92,17 @@ for check in ${CI_CHECKS:-model cases function synth place route views views_bad
     eco_equiv)       step eco_equiv make eco_equiv ;;
     eco_views)       step eco_views make views_eco check_views_eco ;;
     eco_views_bad)   step eco_views_bad make test_check_views_eco ;;
+    release_1_0)     step release_1_0 make check_release_1_0 ;;
+    release_1_0_bad) step release_1_0_bad make test_check_release_1_0 ;;
+    spares)          step spares make spares spares_gds ;;
+    spares_check)    step spares_check make check_spares ;;
+    spares_check_bad) step spares_check_bad make test_check_spares ;;
+    spares_views)    step spares_views make views_spares check_views_spares ;;
+    spares_views_bad) step spares_views_bad make test_check_views_spares ;;
+    spares_scan)     step spares_scan make spares_scan ;;
+    floorplan_picture) step floorplan_picture make floorplan_picture ;;
+    floorplan_picture_bad) step floorplan_picture_bad make floorplan_picture_bad ;;
+    metal_fix)       step metal_fix make metal_fix metal_fix_compare ;;
     *)               step "$check" false ;;
   esac
 done
