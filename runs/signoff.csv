@@ -35,3 +35,21 @@ kpd_eco,setup_slack_ns,0.554566
 kpd_eco,synth_cells,122520
 kpd_eco,timed_endpoints,73816
 kpd_eco,wire_length_um,7.36667e+06
+kpd_spares,bench_lanes,2
+kpd_spares,bench_steady_end_ns,178738
+kpd_spares,bench_steady_start_ns,18113
+kpd_spares,bench_tile_cycles,2048
+kpd_spares,cell_area_um2,2.38132e+06
+kpd_spares,core_area_um2,5.51043e+06
+kpd_spares,die_area_um2,5.58307e+06
+kpd_spares,excepted_endpoints,1588
+kpd_spares,exceptions,12
+kpd_spares,hold_slack_ns,0.062987
+kpd_spares,lane_cycles_per_tile,4096
+kpd_spares,max_delays_ns,7.843
+kpd_spares,period_ns,7.843
+kpd_spares,power_mw,253.069
+kpd_spares,setup_slack_ns,0.555062
+kpd_spares,synth_cells,122520
+kpd_spares,timed_endpoints,73816
+kpd_spares,wire_length_um,7.39704e+06
