@@ -691,3 +691,152 @@ and antenna violations, and the GDS is streamed with the same fill and merge as 
 block's. The ECO has its own sign-off configuration, ``signoff/kpd_eco.toml``, with the same
 limits, the updated parasitics at every corner, and a frozen start that keeps the ports, pins,
 pin order, outline and clock tree.
+
+Spare cells and decap
+=====================
+
+Release 1.1 adds spare cells and decoupling capacitance to the ECO layout, in its base layers,
+before they are fixed for the chip. A late functional fix can then be made in the metal layers
+alone, with spares taking the new logic. The stage (``eco/spares.tcl``, ``make spares``) starts
+from the routed ECO database, which it only reads, and keeps every existing cell, macro, pin,
+clock-tree cell and supply strap where it is.
+
+Spare mix
+---------
+
+Late fixes in a block like this one are small and local: a wrong condition in the scheduler's,
+merger's or compactor's control (a state bit's next-state term, an enable, a count compare),
+an APB register field that decodes or resets wrongly, a bit of a lane's datapath, or one extra
+register stage on a path that turns out too long. A cluster holds what one such fix needs:
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - For
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - an extra register stage or state bit (the design's own scan flop)
+   * - ``sg13g2_inv_2``, ``sg13g2_inv_4``
+     - 2, 1
+     - polarity fixes, inverter pairs, a local driver
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1, 1
+     - a buffer on a rerouted or longer net
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2, 2
+     - control terms
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1, 1
+     - a gated enable or a clear inside a term
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - a datapath bit or a compare (an XOR with an inverter)
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or a hold of a register
+   * - ``sg13g2_tielo``
+     - 4
+     - the cluster's ties
+
+Inverters and buffers are taken at the drives that the updated kit still allows, and no cell
+of the mix is banned. A fix wider than one cluster draws on its neighbours, which stand 210 to
+245 um apart.
+
+Cluster pitch and count
+-----------------------
+
+Every logic cell must lie within 150 um of a cluster's centre. We plan the clusters on a
+staggered grid of radius 140 um, which leaves 10 um for the spread of a cluster's own cells:
+rows of points 1.5 radii (210 um) apart, each row shifted by half of its pitch of
+sqrt(3) radii (242.5 um). Each point then covers 50,922 um2. The rows of the floorplan, with
+the macros, their halos and the keep-out excluded, hold 3.812 mm2 of sites, which a solid area
+would cover with 75 clusters.
+
+The rows are not one area, though. They form the centre band, the four channels between the
+macro rows (61 to 100 um high) and the gaps at the rows' east ends, and a band narrower than
+the grid's row spacing needs its own line of clusters. ``eco/plan_spares.py`` therefore moves
+each of the 143 grid points to the nearest row, drops each point whose logic cells all lie
+within the radius of another point (25), and puts each cluster's cells into the free sites
+(the ECO layout's fill) where they pack tightest within 30 um of the point. It then adds a
+cluster at the farthest logic cell until every one is within 148 um of a placed centre
+(9 added). This gives 121 clusters of 18 cells, 2,178 cells in all. A cluster's centre is that
+of its gates and ties, which lie within 35 um of it. Its flop stands beside a clock leaf, as
+below.
+
+A cluster covers 226.8 um2 (197.7 um2 of spares and 29.0 um2 of ties), so the spares take
+27,443 um2, or 1.15% of the cell area. The count is set by the reach and the mix by one fix, and
+about 1% is the usual share at which a block's late fixes find spares near them without the
+clusters crowding the rows. Since 38% of the core's sites were free, the cost is the leakage
+and the short tie nets, not area.
+
+Ties, clocks and scan
+---------------------
+
+Every spare input except a flop's clock is tied low. Each cluster has tie cells of its own, and
+each ``sg13g2_tielo`` holds at most eight inputs (the kit's fanout limit), so a cluster of 28
+tied inputs needs four. Ties are shared only within a cluster, because a metal change in one
+cluster must never move another cluster's tie. Spare outputs stay open. Spares and ties are
+``dont_touch`` in the database, so that a later repair step does not remove or resize them.
+
+Each spare flop is clocked from the start. The sign-off requires every register to be clocked
+in every mode, and a flop clocked in the base layers needs no clock-tree change for most fixes.
+Its ``CLK`` joins a leaf of ``clk`` or ``pclk`` that drives fewer than eight registers (the
+fanout limit), no macro, and only registers with 0.15 ns of hold and 1.0 ns of setup to spare.
+Of those leaves, the stage takes the one nearest to the cluster's centre and moves the flop
+beside it, so that the new clock wire is short (41 um at most). A first try that left the flops
+in their clusters and ran the clock to them instead joined leaves up to 246 um away, and the
+long wires slowed their leaves enough to take hold at the slow corner from 0.17 to 0.04 ns.
+Another joined leaves of the macros' early branch, which put spare flops 0.8 ns ahead of the
+registers. ``RESET_B``, ``D``, ``SCD`` and ``SCE`` are tied low, so the flop holds 0. The 121
+spare flops are sinks of the 1.1 clock tree, and the 1.1 sign-off includes them in its skew and
+slew.
+
+Where the leaves near a cluster are full, its flop stands farther off: the median is 62 um from
+the cluster's centre, the largest 283 um, and the farthest logic cell lies 345 um from a spare
+flop. A fix that needs a register there takes a longer wire.
+
+A metal-only change that uses a spare flop moves ``D`` to the new logic and ``RESET_B`` from the
+tie to the reset net of the register that the new flop works beside, if that net drives fewer
+than eight loads. If the fix needs the other clock, ``CLK`` moves to the nearest leaf of that
+clock with room. That changes the load of two leaf buffers by one pin and a short wire each, a
+few picoseconds of skew, and the change is timed again in its own sign-off.
+
+Spare flops stay off the scan chains, with ``SCE`` and ``SCD`` tied low, so the chains keep
+their length and order and the test patterns stay valid. A spare flop taken into a fix is not
+scanned: its logic is tested only through the functional paths around it, until a later
+base-layer revision stitches it into a chain.
+
+Decap
+-----
+
+At the ECO's signed-off power of 252.2 mW (run r10), the workload draws
+P / (V f) = 1.649 nC from the 1.2 V supply each 127.5 MHz cycle, which is the charge of a
+switched capacitance of P / (V\ :sup:`2` f) = 1.374 nF. ``make decap_capacitance`` gives the
+kit's decap cells between VDD and VSS at 1.2 V with the typical models: ``sg13g2_decap_8`` has
+35.46 fF in 12.70 um2 (2.79 fF/um2), ``sg13g2_decap_4`` 17.92 fF in 7.26 um2.
+
+The free sites left after the spares take about 0.81 mm2 of decap, or 2.22 nF, which is 1.6
+times the switched capacitance. If one cycle's charge came from the decap alone, the supply
+would sag by C\ :sub:`sw` / (C\ :sub:`sw` + C\ :sub:`decap`), about 38%. That is only a bound,
+since the grid and package supply most of the charge within the cycle and the idle logic adds
+its own capacitance, but it shows that the decap is far from oversized. We therefore put a decap
+cell into every gap that takes one, widest first. ``insert_decap`` places them in the order of
+the static drop that ``analyze_power_grid`` finds, and its target (3,000 pF) is more than the
+gaps hold. The decap leaks 0.4 to 0.8 nW a cell at the typical corner (Liberty), some 50 uW in all.
+
+Fill of what remains uses the widest fill cells first: ``sg13g2_fill_8``, ``sg13g2_fill_4``,
+``sg13g2_fill_2`` and ``sg13g2_fill_1``. The kit has every view of ``fill_4`` and ``fill_8``
+(LEF, GDS, CDL, Liberty and Verilog), but since decap takes every gap of four sites or more, only
+gaps of one to three sites remain. The 1.0 layout carried some 304,000 filler cells, and 1.1
+carries about 72,000 decap and 59,000 filler cells.
+
+Decap cells added after routing can break Metal1 spacing against wires that already run over
+the free sites. The stage inserts them ahead of its detailed routing, which then routes the new
+tie and clock nets and mends any wire that a decap cell now breaks. A DRC run with the kit's
+extra rules settles whether rule M1.b stays clean (``runs/``).
+
+The order of the stage is: fill out, spares placed and tied, decap, routing of the new nets, fill
+of what remains, extracted timing. A database is saved after each step.
