@@ -196,6 +196,18 @@ proc nearest_register {inst pattern} {
   return [lindex $best 1]
 }
 
+# A leaf that clocks registers alone; one that also clocks a clock gate runs
+# well ahead of the registers
+proc register_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
+    if {[[[$iterm getInst] getMaster] findMTerm Q] eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Leaf of the given root clock with room, nearest to the instance
 proc nearest_leaf {inst root} {
   set anchor [centre $inst]
@@ -203,6 +215,7 @@ proc nearest_leaf {inst root} {
   foreach net [$::block getNets] {
     set driver [net_driver $net]
     if {![regexp "^clkbuf_leaf_\\d+_${root}\$" $driver] || [net_loads $net] >= $::env(FIX_MAX_FANOUT)} continue
+    if {![register_leaf $net]} continue
     set gap [distance [centre [$::block findInst $driver]] $anchor]
     if {$best eq "" || $gap < [lindex $best 0]} {
       set best [list $gap $net]
@@ -252,14 +265,14 @@ while {[gets $list line] >= 0} {
     }
     clock {
       # The flop takes the root clock and the reset of the register it
-      # works beside: the leaf it sits on if that carries the same clock,
-      # else the nearest leaf of that clock with room
+      # works beside: the leaf it sits on if that carries the same clock to
+      # registers alone, else the nearest such leaf with room
       set flop [free_spare $cluster $::env(FIX_FLOP)]
       set register [nearest_register $flop $pattern]
       regexp {_(p?clk)$} [net_driver [[$register findITerm $::env(FIX_CLOCK_PIN)] getNet]] -> root
       set clock_pin [$flop findITerm $::env(FIX_CLOCK_PIN)]
       set leaf [$clock_pin getNet]
-      if {![regexp "_${root}\$" [net_driver $leaf]]} {
+      if {![regexp "_${root}\$" [net_driver $leaf]] || ![register_leaf $leaf]} {
         set leaf [nearest_leaf $flop $root]
       }
       set reset [[$register findITerm $::env(FIX_RESET_PIN)] getNet]
