@@ -152,3 +152,41 @@ Two findings were raised against the results of r08, after the first sign-off.
      - The dense run first holds the keypoint stream and sends flat one-tile frames until the
        input stalls, so a frame start waits for credit by construction.
      - bench ``test=dense``, sign-off ``mutants`` (mutant 27 caught on five seeds)
+
+Findings on release 1.0
+=======================
+
+Four findings were raised against release 1.0, before the base layers of the updated-kit layout
+are fixed. Release 1.1 answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 34 24
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - 19
+     - The layout has no spare cells, so a functional fix after the base layers are fixed needs
+       new masks.
+     - 121 spare clusters (a scan flop, inverters, buffers, NAND2, NOR2, AOI21, OAI21, XNOR2,
+       MUX2 and their ties), every logic cell within 147 um of one, and a scripted metal-only
+       procedure, tried on a copy of 1.1.
+     - ``make check_spares``, ``make metal_fix``, sign-off runs r11 and r12
+   * - 20
+     - The layout has no decap, and the reason given in ``flow/config.mk`` rests on no run.
+     - 71,803 decap cells (2,227 pF) inserted before detailed routing. DRC with the kit's extra
+       rules gave 0 markers on M1.b and every other rule. Decap after routing was not tried.
+     - ``runs/r11_spares_decap.rst``
+   * - 21
+     - Fill uses only one- and two-site cells, about 304,000 instances.
+     - Decap takes every gap of four sites or more, and the fill list starts with
+       ``sg13g2_fill_8`` and ``sg13g2_fill_4``. About 59,000 fill cells remain, all in gaps of one
+       to three sites.
+     - ``make check_spares`` (fill counts)
+   * - 22
+     - The README picture shows wires, not the floorplan.
+     - ``make floorplan_picture`` draws the 1.1 layout with labelled macros, cells coloured by
+       unit, spare clusters and flops marked and wiring off (``doc/images/kpd_floorplan.png``).
+     - ``make floorplan_picture_bad``

@@ -185,7 +185,10 @@ Views
 
 ``make views`` writes the frozen set into ``build/flow/views`` from the routed database, and
 ``make views_eco`` writes the ECO set into ``build/eco/views`` from the ECO's database, with the
-updated kit's technology LEF and extraction rules. The frozen set belongs to the sign-off run of
+updated kit's technology LEF and extraction rules. ``make views_spares`` writes set 1.1 into
+``build/spares/views`` from the 1.1 database in the same way as the ECO set, and adds
+``kpd_spares.tsv``, the list of spare cells (instance, cell, place and cluster) that the stage
+writes. Set 1.1 is the one for tape-out on the updated kit. The frozen set belongs to the sign-off run of
 ``signoff/kpd.toml`` and the ECO set to that of ``signoff/kpd_eco.toml``, both in the release
 run r10 (commit 37423d6), which rebuilt the layouts of r08 and r09 unchanged. ``make
 check_views`` and ``make check_views_eco`` read them back. Each set holds the files below, and
@@ -285,3 +288,102 @@ two sets, from the sign-off runs r08 and r09:
    * - Wire length, vias
      - 7.32 m, 1,027,513
      - 7.37 m, 1,042,361
+
+From the ECO set to set 1.1
+===========================
+
+Release 1.1 (``make spares``, ``eco/spares.tcl``) adds spare cells and decap to the ECO layout in
+its base layers. Every cell, macro, pin, clock-tree cell and supply strap of the ECO stays where
+it is. The sign-off's ``frozen`` check confirms that only the spares were added (2,178 cells)
+and that no cell moved, and 978 nets were routed again around them. Timing and power, from the
+sign-off runs r10 (ECO) and r11 (1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO set (r10)
+     - Set 1.1 (r11)
+   * - Setup slack, func, slow / typical / fast
+     - +0.555 / +2.658 / +3.184 ns
+     - +0.555 / +2.658 / +3.183 ns
+   * - Hold slack, func, slow / typical / fast
+     - +0.209 / +0.128 / +0.063 ns
+     - +0.210 / +0.129 / +0.063 ns
+   * - Power on the workload (clock tree)
+     - 252.2 mW (37.6 mW)
+     - 253.1 mW (37.7 mW)
+   * - Cell area, placed cells
+     - 2.354 mm2, 140,671
+     - 2.381 mm2, 142,849
+   * - Wire length
+     - 7.37 m
+     - 7.40 m
+   * - ``clk`` insertion at the registers, slow (mean and range)
+     - 2.351 (2.280 to 2.511) ns
+     - 2.353 (2.281 to 2.511) ns
+
+The registers' insertion delays of 1.1 equal the ECO's within 1 ps at every corner, for ``pclk``
+too, so the clock table above holds for set 1.1. The sign-off's clock skew of 1.1 (0.845 ns)
+comes from 14 spare flops, which are sinks of leaves that also clock a clock gate and arrive
+0.5 to 0.85 ns early. They time no path.
+
+Spare cells
+-----------
+
+The 121 clusters stand on a staggered grid over the rows, in the centre band, in the channels
+between the macro rows and in the gaps at the rows' east ends, so that every logic cell lies
+within 147 um of a cluster's centre. ``doc/images/kpd_floorplan.png`` marks them. Each holds
+one ``sg13g2_sdfrbp_1``, two ``sg13g2_inv_2``, one ``sg13g2_inv_4``, one each of
+``sg13g2_buf_2`` and ``sg13g2_buf_4``, two each of ``sg13g2_nand2_1`` and ``sg13g2_nor2_1``, one
+each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xnor2_1`` and ``sg13g2_mux2_1``, and
+four ``sg13g2_tielo``. Instances are named ``spare_cNNN_gKK`` (``g00`` is the flop) and
+``spare_cNNN_tieK``, and their tie nets ``spare_cNNN_lowK``. Spares are ``dont_touch`` in the
+database. The chip's own tools must keep them too: no spare has a connected output, so an
+optimizer would otherwise remove them.
+
+Every spare input is tied low except the flop's clock. The flop stands beside a ``clk`` or
+``pclk`` leaf with room, median 62 um and at most 283 um from its cluster, and holds 0 with its
+reset tied low. The flops of clusters 015, 027, 028, 029, 034, 056, 073, 074, 077, 079, 083,
+089, 115 and 116 sit on leaves that also clock a clock gate, which run ahead of the registers,
+and a change that uses one of them must move its clock. The procedure below does so. No spare
+flop is on a scan chain.
+
+Decap and fill
+--------------
+
+71,803 decap cells (53,613 ``sg13g2_decap_8`` and 18,190 ``sg13g2_decap_4``) cover 0.813 mm2
+and add 2,227 pF between VDD and VSS (35.46 and 17.92 fF a cell at 1.2 V, from the kit's typical
+models). That is 1.6 times the switched capacitance of the workload (1.374 nF a cycle at
+252 mW). 29,034 ``sg13g2_fill_2`` and 30,376 ``sg13g2_fill_1`` fill the gaps that take no decap.
+The layout still has no metal fill, which is left to the chip.
+
+A metal-only change
+-------------------
+
+A functional fix after the base layers are fixed follows ``eco/metal_fix.tcl``, which works on a
+copy of the 1.1 database and changes wires and vias only:
+
+1. Synthesize the changed RTL and find the registers whose fan-in differs. Write down the gates
+   that the new logic needs, near the registers it feeds.
+2. Take the gates from the clusters nearest to those registers, using only spares whose outputs
+   are open and whose inputs are still on their cluster's tie nets. The script names the
+   clusters by the mean place of a unit's registers (``clock u_apb_regs.*``).
+3. Move each used input from its tie net to the new logic, and each used output to its load.
+   A spare flop keeps its leaf if that leaf carries the right clock to registers alone, else its
+   clock moves to the nearest such leaf with fewer than eight sinks. Its reset moves from the
+   tie to the reset net of the register it works beside. ``SCE`` and ``SCD`` stay tied, so the
+   new flop is not scanned.
+4. Remove the wires of every net whose pins changed and route them in an incremental global and
+   detailed route. Fill and decap stay.
+5. Sign the copy off with a configuration that keeps ``base_layers`` against the 1.1 DEF
+   (``signoff/kpd_spares_trial.toml``), and run the whole sign-off and the equivalence with the
+   new RTL before release.
+
+``make metal_fix`` runs the change list ``eco/trial_fix.txt`` (``FIX_CHANGES`` names another),
+and ``make metal_fix_compare`` lists the nets and layers whose wiring differs. The trial on a copy
+of 1.1 put inverter pairs from spare inverters ahead of a lane 0 register, a merger register and
+an APB register, and moved one spare flop from ``clk`` to ``pclk`` with an APB reset. It rerouted
+15 nets on Metal1 to Metal5 and Via1 to Via4 in 19 seconds, slack stayed at +0.492 ns setup and
++0.062 ns hold in the stage's own timing, and ``signoff run --only
+frozen,routing,antenna,slack,equiv`` passed with ``base_layers`` unchanged (runs/r12).

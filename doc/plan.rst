@@ -794,6 +794,11 @@ registers. ``RESET_B``, ``D``, ``SCD`` and ``SCE`` are tied low, so the flop hol
 spare flops are sinks of the 1.1 clock tree, and the 1.1 sign-off includes them in its skew and
 slew.
 
+The stage takes every load with a clock pin for a register, so 14 flops joined leaves that
+clock a single clock gate and run 0.5 to 0.85 ns ahead of the registers. These flops time no
+path, and the metal-only procedure moves a flop's clock to a leaf of registers alone before it
+uses it (runs/r11).
+
 Where the leaves near a cluster are full, its flop stands farther off: the median is 62 um from
 the cluster's centre, the largest 283 um, and the farthest logic cell lies 345 um from a spare
 flop. A fix that needs a register there takes a longer wire.

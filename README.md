@@ -8,7 +8,11 @@ of neighbouring tiles, and sends one 64-bit record per keypoint. It is one flat 
 IHP SG13G2 at 127.5 MHz, with APB registers on a 40 MHz clock, about 117,000 logic cells and
 14 SRAM macros.
 
-<img src="doc/images/kpd_routed.png" width="420" alt="routed kpd block">
+<img src="doc/images/kpd_floorplan.png" width="560" alt="kpd floorplan, release 1.1: macros, cells by unit, spare clusters">
+
+The floorplan of release 1.1: macros labelled, standard cells coloured by unit, spare clusters
+(rings) and spare flops (squares) marked, wiring off. `make floorplan_picture` generates the
+picture from the 1.1 layout.
 
 **Release 1.0, signed off.** `make signoff` on a clean clone of commit 37423d6 rebuilt the
 frozen block and the ECO of the late kit update, both hand-off sets and both sign-offs, and
@@ -31,29 +35,32 @@ Each figure names its run. r08 is the frozen block's whole sign-off and r09 the 
 with the extra DRC rules. The release run r10 rebuilt both from commit 37423d6 and gave the same
 figures in every column, so each figure below also comes from r10.
 
-| Target (specification) | Limit | Frozen block (r08) | ECO, updated kit (r09) |
-|---|---|---|---|
-| Throughput, lane cycles per tile (`bench`, `goals`) | at most 4,096 | 2,048 x 2 = 4,096 | 4,096 |
-| Die area, goal of the outline (`goals`) | at most 5,600,000 um2 | 5,583,070 um2 | 5,583,070 um2 |
-| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty (`slack`) | 7.843 ns, WNS >= 0 | +0.542 ns | +0.555 ns |
-| Hold at slow and fast, 50 ps uncertainty (`slack`) | WNS >= 0 | +0.182 ns, +0.052 ns | +0.209 ns, +0.063 ns |
-| Setup in `shift` (`slack`) | met | +6.097 ns | +5.985 ns |
-| Clock skew, port skew, clock slew (`clocks`) | port registers within 300 ps; slew 150 ps | 0.195 ns, 0.084 ns, 64 ps | 0.231 ns, 0.095 ns, 67 ps |
-| Router violations, antennas, DRC, LVS | none | 0, 0, 0 (main and extra rules), clean | 0, 0, 0 (main and extra rules), clean |
-| Static IR drop (`ir`) | 2% per rail | 0.14% | 0.14% |
-| Power on the workload (`power`) | ECO at most 260 mW (goal) | 248 mW | 252 mW |
-| Cell area (`placement`) | ECO at most 2,413,000 um2 (goal) | 2.298 mm2 | 2.354 mm2 |
-| Banned cells of the kit update | none in the ECO | 27,308 (before the update) | 0 (`make check_eco_cells`) |
-| Hold buffers, no delay cells | under 2% of cell area | 0.39% (1,213) | 0.47% (1,214) (`make check_eco_hold_share`) |
-| Macros, pins, outline as frozen | unchanged | | unchanged (`frozen`, `make check_eco_macros`) |
-| Coverage (`coverage`) | 90% of lines and branches | 99.8%, 99.4% | 99.8%, 99.4% |
-| Mutants caught (`mutants`) | 85% of all, 70% of control | 100%, 100% | 100%, 100% |
-| Starting utilization (`make check_utilization`) | 62% | 61.9% | same outline |
-| Macro clock advance (plan, flow report) | about 0.8 ns at slow | 0.813 ns slow, 0.346 ns fast | |
-| Scan chains (`make scan`, `make eco_scan`) | 16, every chain flushes | 16 chains, 16,794 flops | the same |
-| Equivalence with the RTL (`make equiv`, `make eco_equiv`) | equivalent | equivalent | equivalent |
-| Hand-off views read back (`make check_views`, `make check_views_eco`) | every check passes | pass | pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (r08, and r10 with `--release`) | SIGNOFF PASS, 31 passed (r09, and r10 with `--release`) |
+| Target (specification) | Limit | Frozen block (r08) | ECO, updated kit (r09) | 1.1, spares and decap (r11) |
+|---|---|---|---|---|
+| Throughput, lane cycles per tile (`bench`, `goals`) | at most 4,096 | 2,048 x 2 = 4,096 | 4,096 | 4,096 |
+| Die area, goal of the outline (`goals`) | at most 5,600,000 um2 | 5,583,070 um2 | 5,583,070 um2 | 5,583,070 um2 |
+| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty (`slack`) | 7.843 ns, WNS >= 0 | +0.542 ns | +0.555 ns | +0.555 ns |
+| Hold at slow and fast, 50 ps uncertainty (`slack`) | WNS >= 0 | +0.182 ns, +0.052 ns | +0.209 ns, +0.063 ns | +0.210 ns, +0.063 ns |
+| Setup in `shift` (`slack`) | met | +6.097 ns | +5.985 ns | +5.984 ns |
+| Clock skew, port skew, clock slew (`clocks`) | port registers within 300 ps; slew 150 ps | 0.195 ns, 0.084 ns, 64 ps | 0.231 ns, 0.095 ns, 67 ps | 0.845 ns (14 spare flops, see below), 0.094 ns, 88 ps |
+| Router violations, antennas, DRC, LVS | none | 0, 0, 0 (main and extra rules), clean | 0, 0, 0 (main and extra rules), clean | 0, 0, 0 (main and extra rules, M1.b included), clean |
+| Static IR drop (`ir`) | 2% per rail | 0.14% | 0.14% | 0.15% |
+| Power on the workload (`power`) | ECO at most 260 mW (goal) | 248 mW | 252 mW | 253 mW (goal at most 254) |
+| Cell area (`placement`) | ECO at most 2,413,000 um2 (goal) | 2.298 mm2 | 2.354 mm2 | 2.381 mm2 (goal at most 2.382) |
+| Banned cells of the kit update | none in the ECO | 27,308 (before the update) | 0 (`make check_eco_cells`) | 0 (`make check_spares`) |
+| Hold buffers, no delay cells | under 2% of cell area | 0.39% (1,213) | 0.47% (1,214) (`make check_eco_hold_share`) | the same 1,214 |
+| Macros, pins, outline as frozen | unchanged | | unchanged (`frozen`, `make check_eco_macros`) | unchanged, and every ECO cell in place (`frozen`) |
+| Coverage (`coverage`) | 90% of lines and branches | 99.8%, 99.4% | 99.8%, 99.4% | 99.8%, 99.4% |
+| Mutants caught (`mutants`) | 85% of all, 70% of control | 100%, 100% | 100%, 100% | 100%, 100% |
+| Starting utilization (`make check_utilization`) | 62% | 61.9% | same outline | same outline |
+| Macro clock advance (plan, flow report) | about 0.8 ns at slow | 0.813 ns slow, 0.346 ns fast | | |
+| Scan chains (`make scan`, `make eco_scan`) | 16, every chain flushes | 16 chains, 16,794 flops | the same | the same, spare flops off the chains (`make spares_scan`) |
+| Equivalence with the RTL (`make equiv`, `make eco_equiv`) | equivalent | equivalent | equivalent | equivalent (sign-off `equiv`, `rtl`) |
+| Hand-off views read back (`make check_views`, `make check_views_eco`) | every check passes | pass | pass | pass (`make check_views_spares`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (r08, and r10 with `--release`) | SIGNOFF PASS, 31 passed (r09, and r10 with `--release`) | SIGNOFF PASS, 30 passed (r11) |
+| Spare clusters, reach (`make check_spares`) | every logic cell within 150 um | | | 121 clusters, 146.8 um, 1.15% of cell area |
+| Decap (`make check_spares`) | planned in `doc/plan.rst` | none | none | 71,803 cells, 2,227 pF |
+| Metal-only trial on a copy (`--only frozen,routing,antenna,slack,equiv`) | pass, base layers unchanged | | | pass, 15 nets rerouted |
 
 The own scripts of both ran in r10 after the sign-offs: for the frozen block scan, xstate,
 equivalence, views, floorplan, utilization and hold share, and for the ECO the kit copy, banned
