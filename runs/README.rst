@@ -123,8 +123,23 @@ same corner. Area is standard-cell area without macros.
      - 0 (sign-off drc, main rules)
      - 2.298, ECO 2.354
 
-Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``, ``r10_release.rst``.
+   * - r11
+     - release 1.1: spare clusters and decap on the r10 ECO database, whole sign-off without
+       ``--release``
+     - SIGNOFF PASS (``kpd_spares``)
+     - +0.555 (updated kit)
+     - 0.000
+     - +0.210 (fast +0.063)
+     - 0 after detailed route
+     - 0 (sign-off drc, main and extra rules)
+     - 2.381
+
+Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``, ``r10_release.rst``, ``r11_spares_decap.rst``.
+``r10_views_kpd.tsv`` and ``r10_views_kpd_eco.tsv`` hold the hashes of r10's two view sets,
+written by ``scripts/compare_views.py``, which ``make check_release_1_0`` compares later builds
+with.
 
 ``signoff.csv`` is written by ``signoff run signoff/kpd.toml --record`` (rows ``kpd``, r07) and
-``signoff run signoff/kpd_eco.toml --record`` (rows ``kpd_eco``, from the ECO database of r09) and
+``signoff run signoff/kpd_eco.toml --record`` (rows ``kpd_eco``, from the ECO database of r09),
+``signoff run signoff/kpd_spares.toml --record`` (rows ``kpd_spares``, r11) and
 holds the main figures that the sign-off's ``record`` check compares later runs with.

@@ -78,9 +78,9 @@ hierarchy.
 | `constraints/` | `kpd_func.sdc` and `kpd_shift.sdc` |
 | `flow/` | the layout flow: ORFS settings and our floorplan, macro, pin, grid, scan, clock and routing scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, see `tools/README.rst` |
-| `signoff/` | the sign-off configurations of the frozen block (`kpd.toml`) and of the ECO (`kpd_eco.toml`), the locked limits, and `pending` |
-| `eco/` | the late kit update: the script that writes the updated kit, the ECO script and their checks |
-| `scripts/` | the project's own checks (floorplan, utilization, hold share, scan flop count), the timing summary, the routing trial's top and CI |
+| `signoff/` | the sign-off configurations of the frozen block (`kpd.toml`), the ECO (`kpd_eco.toml`), release 1.1 (`kpd_spares.toml`) and its metal-only trial (`kpd_spares_trial.toml`), the locked limits, and `pending` |
+| `eco/` | the late kit update (the script that writes the updated kit, the ECO script and their checks), and release 1.1 (the spare planner, the spare and decap stage, the metal-only procedure and its trial, their checks) |
+| `scripts/` | the project's own checks (floorplan, utilization, hold share, scan flop count, view hashes), the timing summary, the floorplan picture, the routing trial's top and CI |
 | `doc/` | `plan.rst` (the specification), `interface.rst` (ports and registers), `integration.rst`, `design_review.rst` |
 | `runs/` | the table of runs and a record of each that decided something |
 
@@ -106,11 +106,15 @@ constraints, crossings, structure), then the project's own checks: floorplan and
 utilization, hold-buffer share, the four-state reset check, the scan shift through every chain,
 and the equivalence of the routed netlist with the RTL. It then runs the ECO through detailed
 routing and its GDS, the ECO's checks (the updated kit copy, banned cells, macros, hold share,
-scan shift, equivalence), the sign-off's layout checks on the ECO with its frozen start
-(`make eco_layout`), and the ECO's views. Each own check also runs on a bad input, which must
-fail. It ends with a line `N passed, N failed`. Single steps: `make synth`, `make place`, `make
-route`, `make gds`, `make views`, `make eco`, `make eco_gds`, `make views_eco`, `make bench`,
-`make scan`, `make equiv`, `make picture`. Results go to `build/`, which is never committed.
+scan shift, equivalence) and the ECO's views, and checks that the views of both 1.0 sets hash as
+in r10 (`make check_release_1_0`). Then it builds release 1.1 (`make spares`, its GDS and views),
+runs its own checks (`make check_spares`, `make check_views_spares`, `make spares_scan`), draws
+the floorplan picture and runs the metal-only trial (`make metal_fix`). The sign-off's layout
+checks run on the frozen block and on 1.1, side by side. Each own check also runs on a bad input,
+which must fail. It ends with a line `N passed, N failed`. Single steps: `make synth`, `make
+place`, `make route`, `make gds`, `make views`, `make eco`, `make eco_gds`, `make views_eco`,
+`make spares`, `make views_spares`, `make metal_fix`, `make bench`, `make scan`, `make equiv`,
+`make picture`, `make floorplan_picture`. Results go to `build/`, which is never committed.
 
 A dry run of `.ci/run` on a clean clone of commit 8dcaf89, with an empty HOME, printed "38
 passed, 0 failed" in 28 minutes, ten of them in the two sign-off layout runs, which go side by
@@ -132,3 +136,18 @@ filler cells and no metal fill, and the `rtl` check rests on random cycles for a
 its 54,752 compare points (the horizontal filters' products), as runs/r08 and r09 say. The
 sign-off has no check for banned cells, so the project's `check_eco_cells` stands in. The
 hand-off SDC was checked at the slow corner only.
+
+Release 1.1 leaves these open (runs/r11):
+
+- 14 of the 121 spare flops hang on clock leaves that also clock a clock gate, 0.5 to 0.85 ns
+  ahead of the registers, which gives 1.1 its clock skew figure of 0.845 ns. They time no path,
+  and the metal-only procedure moves such a flop's clock before it uses it.
+- Spare flops stand beside clock leaves with room, up to 283 um from their cluster, and the
+  farthest logic cell lies 345 um from a spare flop.
+- Decap inserted before detailed routing passed M1.b and every other DRC rule. Decap placed
+  after routing, which 1.0's flow comments warn of, was not tried.
+- The metal-only trial changes no function. Its procedure was not tried on a real functional
+  fix, and a spare flop taken into a fix is not scanned.
+- CI no longer runs the sign-off's layout checks on the ECO (`make eco_layout`): the pair of
+  layout runs now checks the frozen block and 1.1, and the ECO's views are held byte for byte to
+  r10's instead.
