@@ -6,7 +6,7 @@ RTL freeze
 ==========
 
 The RTL is frozen as it stands in commit 51001b8, the last commit that changed ``rtl/``. Runs
-r05 and later were made on that RTL. Release 1.0 is run r10, on commit 37423d6. After the freeze
+r05 and later were made on that RTL. Release 1.0 is run r10, on commit 37423d6, and release 1.1 run r12, on commit 433168b. After the freeze
 an RTL change needs a reason from a report, a review or a failing test.
 
 Table
@@ -134,7 +134,18 @@ same corner. Area is standard-cell area without macros.
      - 0 (sign-off drc, main and extra rules)
      - 2.381
 
-Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``, ``r10_release.rst``, ``r11_spares_decap.rst``.
+   * - r12
+     - release 1.1: ``make signoff`` on a clean clone, three sign-offs with ``--release`` and the
+       metal-only trial
+     - SIGNOFF PASS (``kpd``, ``kpd_eco``, ``kpd_spares``)
+     - +0.542, ECO +0.555, 1.1 +0.555
+     - 0.000
+     - +0.182 (fast +0.052), ECO and 1.1 +0.209 (fast +0.063)
+     - 0 after detailed route
+     - 0 (sign-off drc, main rules)
+     - 2.298, ECO 2.354, 1.1 2.381
+
+Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``, ``r10_release.rst``, ``r11_spares_decap.rst``, ``r12_release_1_1.rst``.
 ``r10_views_kpd.tsv`` and ``r10_views_kpd_eco.tsv`` hold the hashes of r10's two view sets,
 written by ``scripts/compare_views.py``, which ``make check_release_1_0`` compares later builds
 with.

@@ -14,16 +14,25 @@ The floorplan of release 1.1: macros labelled, standard cells coloured by unit, 
 (rings) and spare flops (squares) marked, wiring off. `make floorplan_picture` generates the
 picture from the 1.1 layout.
 
-**Release 1.0, signed off.** `make signoff` on a clean clone of commit 37423d6 rebuilt the
-frozen block and the ECO of the late kit update, both hand-off sets and both sign-offs, and
-`signoff run --release` gave **SIGNOFF PASS kpd: 30 passed** and **SIGNOFF PASS kpd_eco: 31
-passed**, with every own check of both passing (runs/r10, `build/signoff/kpd` and
-`build/signoff/kpd_eco`). The frozen set is for the kit as installed, and the ECO set for the
-updated kit: chip integration takes the one that matches its kit (`doc/integration.rst`). The
-frozen set (`make views`) belongs to the r10 run of `signoff/kpd.toml`, and the ECO set (`make
-views_eco`) to the r10 run of `signoff/kpd_eco.toml`. The ECO is a scripted change of the
-frozen routed database (`eco/`), with macros, pins and outline kept. Before the release, the whole non-release runs r08 (frozen) and r09 (ECO) passed with the
-kit's extra DRC rules as well, which a release run of this size leaves out.
+**Release 1.1, signed off.** `make signoff` on a clean clone of commit 433168b rebuilt the
+frozen block, the ECO of the late kit update and release 1.1, their three hand-off sets and the
+metal-only trial, and `signoff run --release` gave **SIGNOFF PASS kpd: 30 passed**, **SIGNOFF
+PASS kpd_eco: 31 passed** and **SIGNOFF PASS kpd_spares: 31 passed**, with every own check
+passing and the trial's `--only` run passing all five of its checks (runs/r12). Release 1.1 is
+the ECO layout with 121 spare clusters and 2,227 pF of decap in its base layers
+(`eco/spares.tcl`), for tape-out on the updated kit. Its whole sign-off without `--release`,
+with the kit's extra DRC rules, passed too (r11). Set 1.1 (`make views_spares`) belongs to the
+r12 run of `signoff/kpd_spares.toml`.
+
+**Release 1.0 stands unchanged.** Its RTL, constraints, flow, ECO scripts and configurations are
+as they were, and in r12 both of its view sets rebuilt equal to r10's (`make
+check_release_1_0`; a GDS is compared without its write date). Release 1.0 was `make signoff`
+on commit 37423d6 (r10). The frozen set is for the kit as installed, the ECO set and set 1.1 for
+the updated kit (`doc/integration.rst`).
+
+At commit 433168b everything of 1.1 is closed except what "Open items" lists. The commits after
+it change documents and the metal-only procedure's choice of clock leaf, which leaves the trial's
+layout as it was.
 
 **RTL freeze.** The RTL is frozen as it stands in commit 51001b8, the last commit that changed
 `rtl/`. From here on an RTL change needs a reason from a report, a review or a failing test,
@@ -31,9 +40,9 @@ and goes through the ECO flow as a patch in `eco/`. None was needed for the kit 
 
 ## Targets and results
 
-Each figure names its run. r08 is the frozen block's whole sign-off and r09 the ECO's, both
-with the extra DRC rules. The release run r10 rebuilt both from commit 37423d6 and gave the same
-figures in every column, so each figure below also comes from r10.
+Each figure names its run. r08 is the frozen block's whole sign-off, r09 the ECO's and r11
+release 1.1's, each with the extra DRC rules. The release runs r10 (commit 37423d6) and r12
+(commit 433168b) rebuilt them and gave the same figures in every column.
 
 | Target (specification) | Limit | Frozen block (r08) | ECO, updated kit (r09) | 1.1, spares and decap (r11) |
 |---|---|---|---|---|
@@ -124,10 +133,11 @@ eco_equiv_bad`, the equivalence check's bad input, which ran 12 minutes to an un
 (runs/r09).
 
 `make signoff` removes the layout results, rebuilds the frozen block from the RTL to the GDS and
-its views, then the ECO and its views, runs both whole sign-offs with `--release`, one after the
-other, and every own check of both, and writes the worst paths and clock insertion delays of
-each run (`make timing_summary`). It took 69 minutes in r10, half an hour for each sign-off run,
-and runs outside CI.
+its views, then the ECO and its views, then release 1.1, its views and the metal-only trial. It
+runs the three whole sign-offs with `--release`, one after the other, the trial's `--only` run
+and every own check, and writes the worst paths and clock insertion delays of each run (`make
+timing_summary`). It took 127 minutes in r12, about half an hour for each sign-off run, and runs
+outside CI.
 
 ## Open items
 
