@@ -89,3 +89,13 @@ The own checks after the runs, all passing:
 
 Not in this run: the bad inputs of the own checks, which CI runs. ``make signoff`` runs no
 equivalence check of its own on 1.1's netlist, which the sign-off's ``equiv`` and ``rtl`` cover.
+
+CI dry runs
+===========
+
+A dry run of ``.ci/run`` on a clean clone of commit b77745b, with an empty HOME, ran while old
+build folders held most of the disk. It printed ``46 passed, 3 failed``: both sign-off layout
+runs stopped with ``OSError: [Errno 28] No space left on device``, and so did the equivalence step
+after them. With the old folders removed, a dry run on a clean clone of commit d05b33b printed
+``49 passed, 0 failed`` in 3,158 seconds (53 minutes). Its layout runs took 630 s (frozen block)
+and 1,172 s (1.1), side by side.

@@ -125,12 +125,17 @@ place`, `make route`, `make gds`, `make views`, `make eco`, `make eco_gds`, `mak
 `make spares`, `make views_spares`, `make metal_fix`, `make bench`, `make scan`, `make equiv`,
 `make picture`, `make floorplan_picture`. Results go to `build/`, which is never committed.
 
-A dry run of `.ci/run` on a clean clone of commit 8dcaf89, with an empty HOME, printed "38
-passed, 0 failed" in 28 minutes, ten of them in the two sign-off layout runs, which go side by
-side. Left out of CI, because they take too long: the sign-off's DRC, LVS, gate-level simulation,
-power, IR drop and `rtl` checks on either layout, which only `make signoff` runs, and `make
-eco_equiv_bad`, the equivalence check's bad input, which ran 12 minutes to an undecided verdict
-(runs/r09).
+A dry run of `.ci/run` on a clean clone of commit d05b33b, with an empty HOME, printed "49
+passed, 0 failed" in 53 minutes. The sign-off's layout checks of the frozen block and of 1.1 run
+side by side and took 11 and 20 minutes, 19 of the latter in the `routing` check of 1.1's wiring.
+That is more than the 30 minutes CI aims at, within its limit of 180. Left out of CI, because
+they take too long: the sign-off's DRC, LVS, gate-level simulation, power, IR drop and `rtl`
+checks on every layout, which only `make signoff` runs, the sign-off's layout checks on the ECO
+(`make eco_layout`, whose views CI holds to r10's), the metal-only trial's sign-off run (`make
+metal_fix_signoff`, 19 minutes), and `make eco_equiv_bad`, the equivalence check's bad input,
+which ran 12 minutes to an undecided verdict (runs/r09). An earlier dry run on commit b77745b
+printed "46 passed, 3 failed": the disk filled during the two layout runs, which stopped with
+"No space left on device", and the equivalence step after them (runs/r12).
 
 `make signoff` removes the layout results, rebuilds the frozen block from the RTL to the GDS and
 its views, then the ECO and its views, then release 1.1, its views and the metal-only trial. It
