@@ -63,3 +63,22 @@ test_check_release_1_0:
 		> $(VIEWS_ECO_BAD_DIR)/release/check.log; \
 		status=$$?; tail -1 $(VIEWS_ECO_BAD_DIR)/release/check.log; \
 		test $$status -eq 1 && grep -q '^FAIL  kpd.v:' $(VIEWS_ECO_BAD_DIR)/release/check.log
+
+# Release 1.1 stays as it was: its views, rebuilt, must hash as in run r13,
+# which rebuilt it with the DEF of r12. The check must fail on a copy of the
+# set with one line added to its spare list.
+.PHONY: check_release_1_1 test_check_release_1_1
+
+check_release_1_1:
+	$(RELEASE_1_0_CHECK) --dir $(VIEWS_SPARES_DIR) --reference $(SIGNOFF_ROOT)/runs/r13_views_kpd_spares.tsv
+
+test_check_release_1_1:
+	rm -rf $(VIEWS_SPARES_BAD_DIR)/release
+	$(call views_bad_copy,$(VIEWS_SPARES_DIR),$(VIEWS_SPARES_BAD_DIR)/release)
+	rm $(VIEWS_SPARES_BAD_DIR)/release/kpd_spares.tsv
+	{ cat $(VIEWS_SPARES_DIR)/kpd_spares.tsv; echo 'spare_c999_g00	sg13g2_inv_2	0.000	0.000	999'; } \
+		> $(VIEWS_SPARES_BAD_DIR)/release/kpd_spares.tsv
+	$(RELEASE_1_0_CHECK) --dir $(VIEWS_SPARES_BAD_DIR)/release --reference $(SIGNOFF_ROOT)/runs/r13_views_kpd_spares.tsv \
+		> $(VIEWS_SPARES_BAD_DIR)/release/check.log; \
+		status=$$?; tail -1 $(VIEWS_SPARES_BAD_DIR)/release/check.log; \
+		test $$status -eq 1 && grep -q '^FAIL  kpd_spares.tsv:' $(VIEWS_SPARES_BAD_DIR)/release/check.log
