@@ -14,13 +14,15 @@ include flow/signoff.mk
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/kpd.toml
 
-.PHONY: help ci model-test check-cases cases bench function check-floorplan check-floorplan-bad xstate xstate-bad scan scan-bad
+.PHONY: help ci model-test check-cases cases bench function check-floorplan check-floorplan-bad xstate xstate-bad directed test_directed scan scan-bad
 
 help:
 	@echo "make ci             every CI check, ending with 'N passed, N failed'"
 	@echo "make model-test     the reference model's own tests"
 	@echo "make cases          regenerate tests/cases from the model"
 	@echo "make bench          testbench runs on the RTL through the sign-off command"
+	@echo "make directed       directed simulation: CTRL after presetn, COMMIT_DONE window, FRAME_ERR"
+	@echo "make test_directed  the directed simulation on deliberately broken RTL, which must fail"
 	@echo "make synth | floorplan | place | cts | global_route | route | gds | views | picture | early"
 	@echo "make eco | eco_gds  the late kit update's ECO on the frozen database, and its GDS"
 	@echo "make signoff        rebuild from a clean state, then sign-off and every own check"
@@ -58,6 +60,13 @@ xstate:
 
 xstate-bad:
 	tests/xstate/run_bad.sh
+
+# directed simulation of the review findings that the testbench leaves open
+directed:
+	tools/directed.sh
+
+test_directed:
+	tests/directed/run_bad.sh
 
 # scan shift through every chain of the routed netlist
 scan:

@@ -179,6 +179,11 @@ What the block leaves to the chip
   timing: the timing models carry no clock-crossing exceptions and nearly equal early and late
   tables.
 * Its clock tree's balance against the insertion delays above.
+* The register driver's handling of two short busy windows. A transfer started at once after
+  ``presetn`` reads ``CTRL`` as 0x3, and after ``COMMIT_DONE`` (or ``irq``) ``COMMIT_BUSY`` stays 1
+  for two or three more ``pclk`` cycles. A shadow write or commit in either window is refused
+  with ``PSLVERR`` and changes nothing, so the driver reads ``CTRL`` until the busy bit is 0
+  before it writes, or retries a refused write (``doc/interface.rst``).
 
 Views
 =====

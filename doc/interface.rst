@@ -186,7 +186,7 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes.
    * - 0x004
      - ``CTRL``
      - RW
-     - 0
+     - 0 (0x3 in the first two cycles after ``presetn``, below)
      - write: bit 0 ``COMMIT``, bit 1 ``SNAPSHOT`` (1 starts, 0 does nothing);
        read: bit 0 ``COMMIT_BUSY``, bit 1 ``SNAP_BUSY``
    * - 0x008
@@ -246,6 +246,16 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes.
 back what was last written. Before the first write after power-up their value is unknown, so
 software writes all of them before its first commit.
 
+``COMMIT_BUSY`` and ``SNAP_BUSY`` come through synchronizers that reset to 1, so that the core
+counts as busy until it shows that it is idle. The register file leaves reset at the second
+``pclk`` edge after ``presetn`` is released and the synchronizers pass the idle level at the
+fourth. A transfer whose setup cycle ends at the third or fourth edge therefore reads ``CTRL``
+as 0x3, and a shadow write, commit or snapshot in it is refused with ``PSLVERR``. Every transfer
+takes two cycles, so only the first transfer can fall there, and only when it starts at once.
+From the fifth edge on, ``CTRL`` reads 0 while the core is idle. After ``presetn`` software reads
+``CTRL`` until it reads 0 before its first shadow write, commit or snapshot (the second read
+does), or it retries a write that was refused.
+
 Responses
 ---------
 
@@ -271,6 +281,13 @@ Where two requests meet on one register, resource or word, the outcome is fixed 
      - Outcome
    * - Shadow write while a commit is pending
      - refused at once with ``PSLVERR``, the shadow keeps its value
+   * - Shadow write or commit right after ``COMMIT_DONE``
+     - refused with ``PSLVERR``. The edge that sets ``COMMIT_DONE`` (and ``irq``) clears the
+       request, but the core's acknowledge has to fall and cross back before ``COMMIT_BUSY``
+       reads 0, so transfers whose setup cycle ends at the first or second ``pclk`` edge after
+       it are still refused (a cycle more where a synchronizer resolves late). Software that
+       acts on ``COMMIT_DONE`` or ``irq`` reads ``CTRL`` until ``COMMIT_BUSY`` is 0 before the
+       next shadow write or commit, or retries a refused write
    * - Commit while a commit is pending
      - refused at once with ``PSLVERR``
    * - Read of a snapshot register while a snapshot is pending

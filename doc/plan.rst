@@ -498,7 +498,13 @@ the old level (two periods of that clock) and the first edge that samples the ne
   The request flags, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the APB response registers reset. The
   shadow registers and the snapshot registers have no reset and keep their values. A commit
   that the core has already taken completes in the core and is not reported. A commit that it
-  has not taken is withdrawn. Shadow writes and commits are refused until the core shows it is
+  has not taken is withdrawn, but the core still sees the request for a while: the cleared
+  level has to pass the two synchronizer flops into ``clk`` and the scheduler's two request
+  flops. A frame start up to the fourth ``clk`` edge after the assertion can therefore still
+  take it, and the staging copy then loads at the fifth edge, four to five ``clk`` periods
+  (31 to 39 ns) after the assertion. Such a commit completes like one taken before the reset,
+  unreported. The comment in ``kpd_cfg_cdc.sv`` that gives two ``clk`` cycles counts the
+  synchronizer only. Shadow writes and commits are refused until the core shows it is
   idle. ``apb_pready`` is 0 from the assertion until two ``pclk`` edges after release.
 
 Both together

@@ -50,7 +50,7 @@ signoff_step() {
 
 layout_checks=placement,macros,grid,routing,slack,sdc,constrained,exceptions,crossings,structure
 
-for check in ${CI_CHECKS:-model cases function synth place route views views_bad route_trial route_trial_bad early floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad scan scan_bad equiv eco eco_kit eco_kit_bad eco_cells eco_cells_bad eco_macros eco_macros_bad eco_hold_share eco_hold_share_bad eco_scan eco_scan_bad eco_views eco_views_bad release_1_0 release_1_0_bad spares spares_check spares_check_bad spares_views spares_views_bad spares_scan floorplan_picture floorplan_picture_bad metal_fix layouts eco_equiv}; do
+for check in ${CI_CHECKS:-model cases function synth place route views views_bad route_trial route_trial_bad early floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad directed test_directed scan scan_bad equiv eco eco_kit eco_kit_bad eco_cells eco_cells_bad eco_macros eco_macros_bad eco_hold_share eco_hold_share_bad eco_scan eco_scan_bad eco_views eco_views_bad release_1_0 release_1_0_bad spares spares_check spares_check_bad spares_views spares_views_bad spares_scan floorplan_picture floorplan_picture_bad metal_fix layouts eco_equiv}; do
   case $check in
     model)           step model python3 -m pytest -q model ;;
     cases)           step cases make check-cases ;;
@@ -74,6 +74,8 @@ for check in ${CI_CHECKS:-model cases function synth place route views views_bad
     hold_share_bad)  step hold_share_bad make test_check_hold_share ;;
     xstate)          step xstate make xstate ;;
     xstate_bad)      step xstate_bad make xstate-bad ;;
+    directed)        step directed make directed ;;
+    test_directed)   step test_directed make test_directed ;;
     scan)            step scan make scan ;;
     scan_bad)        step scan_bad make scan-bad ;;
     equiv)           step equiv make equiv ;;
