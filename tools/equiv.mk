@@ -20,6 +20,10 @@ EQUIV_LIBERTY_LIST = $(subst $(equiv_space),$(equiv_comma) ,$(strip $(foreach li
 # chains in the layout and ties in the RTL, so both sides lose them.
 EQUIV_REMOVED_PORT := scan_out
 
+# A netlist with clock gates from synthesis is proved with synthesis's hints,
+# each gate standing for the enable that it replaced.
+EQUIV_HINTS ?=
+
 .PHONY: equiv
 
 equiv:
@@ -36,6 +40,10 @@ equiv:
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" \
 		-e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
 		$(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml; \
+	if [ -n "$(EQUIV_HINTS)" ]; then \
+		cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints && \
+		printf "clock_gates: as_enables\nhints: ['in/hints']\n" >> $(EQUIV_DIR)/job.yaml || exit 1; \
+	fi; \
 	start=$$(date +%s); \
 	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \

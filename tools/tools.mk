@@ -7,6 +7,9 @@ SYNTH_SCRIPT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/synth.tcl
 # The constraints source sdc.tcl of the sign-off installation, so gatesyn must be allowed to read its folder.
 SYNTH_SDC_DIR ?= /opt/signoff
 SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+# Release 2.0: the same synthesis, with clock gates inferred from enables
+SYNTH_GATED_SCRIPT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/synth_gated.tcl
+SYNTH_GATED_CMD = $(SYNTH_EXE) $(SYNTH_GATED_SCRIPT)
 
 # Place and route: laypnr, which takes OpenROAD's commands, drives the ORFS make flow
 export OPENROAD_EXE ?= $(shell command -v laypnr)
