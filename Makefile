@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/spares.mk
 include flow/spares_check.mk
+include flow/gated.mk
 include flow/picture_floorplan.mk
 include flow/route_trial.mk
 include flow/signoff.mk
