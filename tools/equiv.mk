@@ -50,3 +50,28 @@ equiv:
 	grep -h 'Verdict' run.log | sed 's/^.*\] //'; \
 	echo "equiv: exit status $$status after $$seconds s, log in $(EQUIV_DIR)/run.log"; \
 	exit $$status
+
+# One netlist against another, both without their scan outputs: a layout
+# netlist against the synthesis netlist that it was built from
+EQUIV_NETLISTS_JOB := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/equiv_netlists.yaml.in
+
+.PHONY: equiv_netlists
+
+equiv_netlists:
+	@test -f "$(EQUIV_GOLDEN)" || { echo "equiv: no golden netlist '$(EQUIV_GOLDEN)'"; exit 1; }; \
+	test -f "$(EQUIV_NETLIST)" || { echo "equiv: no netlist '$(EQUIV_NETLIST)'"; exit 1; }; \
+	echo "equiv: $(EQUIV_NETLIST) against $(EQUIV_GOLDEN)"; \
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
+	python3 $(KPD_ROOT)/scripts/strip_ports.py $(EQUIV_GOLDEN) $(EQUIV_DIR)/in/golden.v --top kpd --port $(EQUIV_REMOVED_PORT) \
+		|| exit 1; \
+	python3 $(KPD_ROOT)/scripts/strip_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v --top kpd --port $(EQUIV_REMOVED_PORT) \
+		|| exit 1; \
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" \
+		-e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+		$(EQUIV_NETLISTS_JOB) > $(EQUIV_DIR)/job.yaml; \
+	start=$$(date +%s); \
+	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -h 'Verdict' run.log | sed 's/^.*\] //'; \
+	echo "equiv: exit status $$status after $$seconds s, log in $(EQUIV_DIR)/run.log"; \
+	exit $$status

@@ -45,7 +45,7 @@ set_clock_gating {*}$gating {*}$::env(SYNTH_CLOCK_GATE_REGISTERS)
 # Constraints
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize
+synthesize -stages $out_dir/stages
 
 # Results
 report_results > $out_dir/$top.results.txt
