@@ -190,3 +190,132 @@ are fixed. Release 1.1 answers them.
      - ``make floorplan_picture`` draws the 1.1 layout with labelled macros, cells coloured by
        unit, spare clusters and flops marked and wiring off (``doc/images/kpd_floorplan.png``).
      - ``make floorplan_picture_bad``
+
+Findings on release 1.1
+=======================
+
+Five findings were raised against release 1.1. The RTL and the testbench are frozen, so the
+first four are answered in the documents and in a directed simulation of the project's own
+(``tests/directed/``), which runs in CI and fails on each of three broken RTL copies
+(``make test_directed``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 34 24
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - 23
+     - ``CTRL`` is given a reset value of 0, but the first transfer after ``presetn`` reads 0x3
+       and a shadow write there is refused with ``PSLVERR``. The testbench's poll retries, so
+       it never sees this.
+     - The register table and the integration notes give the behaviour: transfers decided at
+       the third and fourth ``pclk`` edge after the release see the synchronizers' reset level
+       of 1, and software reads ``CTRL`` until it reads 0 before it writes.
+     - ``make directed``, group ``presetn_window`` (70 checks)
+   * - 24
+     - ``COMMIT_DONE`` and ``irq`` are set two to three ``pclk`` cycles before ``COMMIT_BUSY``
+       reads 0, and a shadow write in that window is refused.
+     - A row in "Requests that meet" and a paragraph in the integration notes: software waits
+       for ``COMMIT_BUSY`` = 0, not for the interrupt, before it writes.
+     - ``make directed``, group ``done_window`` (83 checks)
+   * - 25
+     - A comment in ``rtl/kpd_cfg_cdc.sv`` says that a commit withdrawn by ``presetn`` can still
+       be taken within two ``clk`` cycles. It is four to five: two synchronizer flops and the
+       scheduler's two request flops.
+     - ``rtl/`` is frozen, so the comment stays. ``doc/plan.rst`` ("Resets") and the interface's
+       reset table give four ``clk`` edges, with the staging copy loading at the fifth (31 to
+       39 ns after the assertion).
+     - a throwaway simulation of the request flags; no test in CI
+   * - 26
+     - ``FRAME_ERR`` is provoked only by a stray ``pix_tuser`` on beat 5. A frame whose first
+       beat lacks ``pix_tuser``, and ``pix_tuser`` on beat 0 of a later tile, are not exercised.
+     - The directed simulation drives both on a two-tile frame of the ``dark`` case: every beat
+       is used as counted, the records equal the model's, ``FRAME_ERR`` is set, and a clean frame
+       afterwards clears it. ``tb/README.rst`` lists the gap of the locked testbench.
+     - ``make directed``, group ``frame_err`` (39 checks)
+   * - 27
+     - 14 spare flops of 1.1 were hung on leaves that also clock a clock gate, 0.5 to 0.85 ns
+       ahead of the registers, which set 1.1's clock skew figure of 0.845 ns.
+     - 1.1 keeps them. In 2.0 the spares are placed before the clock tree, each flop beside a
+       register of the root clock, and the tree clocks them with the registers.
+     - ``make check_gated_spare_clocks``, which fails on the 1.1 layout
+       (``make test_check_gated_spare_clocks``)
+
+Review of the clock-gating plan
+===============================
+
+The section "Clock gating (release 2.0)" of the plan changes the clock plan, so it was reviewed
+from the requirements and the plan alone by working concrete cases through it. Nine findings
+held against its first text, and the plan now answers each. A tenth case (gate enables against
+the resets and the first cycles after each reset) needed no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 34 24
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - 28
+     - The 225 mW target is never added up: the quiet groups alone save about 26 mW, the busy
+       gated groups and the tree's leaf nets are not counted, and the workload's input and
+       back-pressure duty is not stated.
+     - A power budget by group before and after, from the sign-off's power check of 1.1 and 2.0,
+       with the workload's ``pix_tvalid`` and ``kp_tready`` duty.
+     - ``make power_groups`` on the 1.1 and 2.0 power runs (``runs/``)
+   * - 29
+     - The gate counts (1,430 without a minimum, 871 with it) do not agree with 182 bits left in
+       small sets.
+     - The difference is how synthesis splits the same sets, not small sets: without a minimum
+       it made gates of 4.7 bits on average. The text says so.
+     - synthesis log of each build (``SEQ-011``)
+   * - 30
+     - Hold: skew between gated and free leaves grows, and paths from free to gated registers,
+       the compactor's ``entry_data`` into the candidate queue's SRAM, and scan hops between
+       gated and free neighbours are not quantified, nor the hold-buffer share.
+     - Arrivals of gated and free sinks and hold at both corners, the macro-input hold, and the
+       hold-buffer share, from the 2.0 sign-off.
+     - sign-off ``slack`` in ``func`` and ``shift`` at both corners; ``make check_gated_hold_share``
+   * - 31
+     - The mechanism given for 1.1's worst path does not match the circuit: ``u_product_gate``
+       drives 99 flops through a subtree, so the tree balances registers, not gate pins.
+     - The text gives register arrivals behind both kinds of gate, and the lag as a change
+       against 1.1.
+     - sign-off ``slack``
+   * - 32
+     - Port-register skew rests on "the tree balances every sink to the same mean", which says
+       nothing of a single register, and the fast corner is not given.
+     - The deviation of the port registers at both corners from the 2.0 sign-off.
+     - sign-off ``clocks`` (port skew)
+   * - 33
+     - Scan: the order of spare insertion and chain stitching is not stated, and nothing shows
+       that every gate's test pin reached ``scan_en``.
+     - The chains are stitched before the spares are created, so no spare is on a chain. The
+       floorplan hook stops on a gate whose test pin is still tied, and the shift simulation
+       runs through every chain of the 2.0 netlist.
+     - ``make gated_scan``; ``make check_gated_spares`` (scan item)
+   * - 34
+     - Spare flops stand far from their clusters where every register around is gated (the
+       compactor FIFO), so a fix there takes a long wire, and all 2.0 spare flops are on
+       ``clk``.
+     - Stated as a weakness with its figures. A fix that needs ``pclk`` moves the flop's clock
+       as in the 1.1 procedure.
+     - ``make check_gated_spares`` (distances); listed in the README's open items
+   * - 35
+     - The enables of the staging copy and the snapshot are misstated: the staging copy loads
+       on the scheduler's commit take at a frame start, not on the synchronized request, and
+       the ``pclk`` snapshot registers are in no row.
+     - The table gives ``commit_take`` and ``snapshot_take``, and the ``SNAP_*`` registers are
+       stated as ungated. The crossing constraints are unchanged.
+     - sign-off ``crossings`` (qualified schemes through the gates)
+   * - 36
+     - The drop-in claim covers only the physical view. Insertion delay, the Liberty model, the
+       netlist, the SPEF and the scan chains all change for the chip.
+     - The plan and the integration notes list what stays (LEF, pins, outline, macros, grid)
+       and what changes (Liberty, netlist, SPEF, GDS, insertion delay at both corners, scan
+       patterns).
+     - sign-off ``frozen``; ``make check_gated_macros``; ``doc/integration.rst``

@@ -316,7 +316,9 @@ Where two requests meet on one register, resource or word, the outcome is fixed 
      - the core completes it in every unit. ``COMMIT_BUSY`` reads 1 until then and
        ``COMMIT_DONE`` is not set
    * - ``presetn`` during a commit that the core has not taken
-     - the commit is withdrawn and no unit changes
+     - the commit is withdrawn and no unit changes, unless a frame starts within four ``clk``
+       edges of the assertion: the core can still take the commit then, and it completes
+       unreported, as one taken before the reset
    * - ``rst_n`` during a snapshot
      - the snapshot completes after the reset, with the counters after the reset, or, if
        ``pclk`` had already copied it, with the values before

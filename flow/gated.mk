@@ -260,9 +260,15 @@ gated_scan: $(GATED_DEF)
 	python3 $(ECO_SOURCE_DIR)/without_spare_flops.py $(GATED_NETLIST) $(GATED_BUILD)/scan/kpd_chains.v
 	$(KPD_ROOT)/tools/scan_shift.sh --netlist $(GATED_BUILD)/scan/kpd_chains.v --build $(GATED_BUILD)/scan
 
+# Equivalence in two steps: the synthesis netlist against the RTL, with the
+# stages of synthesis as hints, then the layout netlist against the
+# synthesis netlist. The layout netlist straight against the RTL left 247
+# points open after 30 minutes (runs/r14).
 gated_equiv: $(GATED_DEF)
-	$(MAKE) -C $(KPD_ROOT) --no-print-directory equiv EQUIV_NETLIST=$(GATED_NETLIST) \
-		EQUIV_DIR=$(shell realpath -m $(GATED_BUILD))/equiv EQUIV_HINTS=$(GATED_SYNTH_DIR)/hints
+	$(MAKE) -C $(KPD_ROOT) --no-print-directory equiv EQUIV_NETLIST=$(GATED_SYNTH_NETLIST) \
+		EQUIV_DIR=$(shell realpath -m $(GATED_BUILD))/equiv-synth EQUIV_HINTS=$(GATED_SYNTH_DIR)/stages
+	$(MAKE) -C $(KPD_ROOT) --no-print-directory equiv_netlists EQUIV_GOLDEN=$(GATED_SYNTH_NETLIST) \
+		EQUIV_NETLIST=$(GATED_NETLIST) EQUIV_DIR=$(shell realpath -m $(GATED_BUILD))/equiv-layout
 
 # Sign-off of 2.0 against 1.1's abstract, and its layout checks for CI
 GATED_LAYOUT = $(patsubst $(KPD_ROOT)/%,%,$(abspath $(GATED_BUILD)))
@@ -282,3 +288,29 @@ gated_signoff_run:
 gated_layout:
 	cd $(KPD_ROOT) && signoff run signoff/kpd_gated.toml $(GATED_SIGNOFF_VARS) \
 		-j $(SIGNOFF_THREADS) --only $(GATED_LAYOUT_CHECKS) --out $(GATED_LAYOUT_OUT)
+
+# The layout step of the proof must fail on a netlist with one NAND2 of the
+# logic made a NOR2. The checker names the registers whose inputs differ, and
+# calls the verdict inconclusive, since it pairs them by behaviour.
+.PHONY: test_gated_equiv
+
+test_gated_equiv: $(GATED_DEF)
+	mkdir -p $(GATED_BUILD)/bad
+	awk '!done && /^ *sg13g2_nand2_1 / && !/spare_c/ { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1 } { print }' \
+		$(GATED_NETLIST) > $(GATED_BUILD)/bad/kpd_equiv.v
+	! cmp -s $(GATED_NETLIST) $(GATED_BUILD)/bad/kpd_equiv.v
+	$(MAKE) -C $(KPD_ROOT) --no-print-directory equiv_netlists EQUIV_GOLDEN=$(GATED_SYNTH_NETLIST) \
+		EQUIV_NETLIST=$(abspath $(GATED_BUILD))/bad/kpd_equiv.v EQUIV_DIR=$(shell realpath -m $(GATED_BUILD))/equiv-bad \
+		> $(GATED_BUILD)/bad/equiv.log 2>&1; \
+		status=$$?; tail -3 $(GATED_BUILD)/bad/equiv.log; \
+		test $$status -ne 0 && ! grep -q 'Verdict: EQUIVALENT' $(GATED_BUILD)/bad/equiv.log \
+		&& grep -q 'differs' $(GATED_BUILD)/bad/equiv.log
+
+# Floorplan picture of 2.0 (doc/images/kpd_floorplan_2_0.png), drawn by the
+# picture script of 1.1 from the 2.0 layout
+.PHONY: gated_floorplan_picture
+
+gated_floorplan_picture:
+	$(MAKE) -C $(KPD_ROOT) --no-print-directory floorplan_picture FLOORPLAN_PICTURE_DEF=$(GATED_DEF) \
+		FLOORPLAN_PICTURE_NETLIST=$(GATED_NETLIST) FLOORPLAN_PICTURE_PNG=$(KPD_ROOT)/doc/images/kpd_floorplan_2_0.png \
+		FLOORPLAN_PICTURE_TITLE="kpd floorplan, release 2.0 with clock gates"

@@ -1,6 +1,6 @@
 # Sign-off of kpd from a clean state: the layout flow, the ECO of the late kit
-# update, release 1.1 with its metal-only trial, the three sets of hand-off
-# views, the three sign-off runs and the project's own checks
+# update, release 1.1 with its metal-only trial, release 2.0, the four sets of
+# hand-off views, the four sign-off runs and the project's own checks
 
 SIGNOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SIGNOFF_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
@@ -8,11 +8,13 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/kpd
 SIGNOFF_RELEASE ?= --release
 SIGNOFF_STAGES = synth place cts global_route route gds views eco_platform eco eco_gds views_eco \
-	spares spares_gds views_spares metal_fix
-SIGNOFF_RUNS = signoff_run eco_signoff_run spares_signoff_run metal_fix_signoff
+	spares spares_gds views_spares metal_fix gated_route gated_gds views_gated
+SIGNOFF_RUNS = signoff_run eco_signoff_run spares_signoff_run metal_fix_signoff gated_signoff_run
 SIGNOFF_CHECKS = check_floorplan check_utilization check_hold_share check_views xstate scan equiv \
 	check_eco_kit check_eco_cells check_eco_macros check_eco_hold_share check_views_eco eco_scan eco_equiv \
-	check_release_1_0 check_spares check_views_spares spares_scan metal_fix_compare timing_summary
+	check_release_1_0 check_spares check_views_spares spares_scan metal_fix_compare check_release_1_1 \
+	check_gated_macros check_gated_cells check_gated_hold_share check_gated_spares check_gated_spare_clocks \
+	check_views_gated gated_scan gated_equiv power_groups test_power_groups timing_summary
 
 # The sign-off reads the layout from its variable, so it follows FLOW_BUILD.
 SIGNOFF_LAYOUT = $(patsubst $(SIGNOFF_ROOT)/%,%,$(abspath $(FLOW_BUILD)))
@@ -21,10 +23,10 @@ SIGNOFF_LAYOUT = $(patsubst $(SIGNOFF_ROOT)/%,%,$(abspath $(FLOW_BUILD)))
 
 # The stages run in order in one serial make. The sign-off runs and the checks
 # follow in a second one with -k, so that every run and check reports even
-# after a failure, and the target still fails at the end. The two runs go one
+# after a failure, and the target still fails at the end. The runs go one
 # after the other, because each holds about 27 GB while its DRC runs.
 signoff:
-	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(SPARES_BUILD)
+	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(SPARES_BUILD) $(GATED_BUILD)
 	$(MAKE) -j1 -C $(SIGNOFF_ROOT) -f $(SIGNOFF_MAKEFILE) $(SIGNOFF_STAGES)
 	$(MAKE) -j1 -k -C $(SIGNOFF_ROOT) -f $(SIGNOFF_MAKEFILE) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 
@@ -36,7 +38,7 @@ signoff_run:
 
 # Worst paths by group and clock insertion delays of the three runs
 timing_summary:
-	cd $(SIGNOFF_ROOT) && for run in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(SPARES_SIGNOFF_OUT); do \
+	cd $(SIGNOFF_ROOT) && for run in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(SPARES_SIGNOFF_OUT) $(GATED_SIGNOFF_OUT); do \
 		python3 scripts/timing_summary.py paths --run $$run > $$run.paths.txt && \
 		python3 scripts/timing_summary.py insertion --run $$run > $$run.insertion.txt && \
 		python3 scripts/timing_summary.py insertion --run $$run --mode shift >> $$run.insertion.txt && \

@@ -21,7 +21,7 @@ step() {
 }
 
 # Runs two steps side by side and counts both. The sign-off's layout checks of
-# the frozen block and of release 1.1 take about ten minutes each and hold
+# the frozen block and of release 2.0 take ten to twenty minutes each and hold
 # about 14 GB each, so they share the machine.
 step_pair() {
   local first=$1 second=$2 words=$3
@@ -50,7 +50,7 @@ signoff_step() {
 
 layout_checks=placement,macros,grid,routing,slack,sdc,constrained,exceptions,crossings,structure
 
-for check in ${CI_CHECKS:-model cases function synth place route views views_bad route_trial route_trial_bad early floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad directed test_directed scan scan_bad equiv eco eco_kit eco_kit_bad eco_cells eco_cells_bad eco_macros eco_macros_bad eco_hold_share eco_hold_share_bad eco_scan eco_scan_bad eco_views eco_views_bad release_1_0 release_1_0_bad spares spares_check spares_check_bad spares_views spares_views_bad spares_scan floorplan_picture floorplan_picture_bad metal_fix layouts eco_equiv}; do
+for check in ${CI_CHECKS:-model cases function synth place route views views_bad route_trial route_trial_bad early floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad directed test_directed scan scan_bad equiv eco eco_kit eco_kit_bad eco_cells eco_cells_bad eco_macros eco_macros_bad eco_hold_share eco_hold_share_bad eco_scan eco_scan_bad eco_views eco_views_bad release_1_0 release_1_0_bad spares spares_check spares_check_bad spares_views spares_views_bad spares_scan release_1_1 release_1_1_bad floorplan_picture floorplan_picture_bad gated gated_macros gated_macros_bad gated_cells gated_hold_share gated_spares gated_spare_clocks gated_spare_clocks_bad gated_views gated_views_bad gated_scan layouts eco_equiv gated_equiv gated_equiv_bad}; do
   case $check in
     model)           step model python3 -m pytest -q model ;;
     cases)           step cases make check-cases ;;
@@ -64,8 +64,8 @@ for check in ${CI_CHECKS:-model cases function synth place route views views_bad
     route_trial_bad) step route_trial_bad make test_route_trial ;;
     early)           step early signoff run signoff/kpd.toml --early build/flow/results/place/kpd.def --out build/signoff/ci-early ;;
     layout)          step layout signoff_step build/signoff/ci-layout --only $layout_checks ;;
-    layouts)         step_pair layout spares_layout 4 signoff_step build/signoff/ci-layout --only $layout_checks \
-                       make spares_layout SPARES_LAYOUT_OUT=build/signoff/ci-spares-layout ;;
+    layouts)         step_pair layout gated_layout 4 signoff_step build/signoff/ci-layout --only $layout_checks \
+                       make gated_layout GATED_LAYOUT_OUT=build/signoff/ci-gated-layout ;;
     floorplan)       step floorplan make check_floorplan ;;
     floorplan_bad)   step floorplan_bad make test_check_floorplan ;;
     utilization)     step utilization make check_utilization ;;
@@ -104,7 +104,21 @@ for check in ${CI_CHECKS:-model cases function synth place route views views_bad
     spares_scan)     step spares_scan make spares_scan ;;
     floorplan_picture) step floorplan_picture make floorplan_picture ;;
     floorplan_picture_bad) step floorplan_picture_bad make floorplan_picture_bad ;;
-    metal_fix)       step metal_fix make metal_fix metal_fix_compare ;;
+    release_1_1)     step release_1_1 make check_release_1_1 ;;
+    release_1_1_bad) step release_1_1_bad make test_check_release_1_1 ;;
+    gated)           step gated make gated_route gated_gds ;;
+    gated_macros)    step gated_macros make check_gated_macros ;;
+    gated_macros_bad) step gated_macros_bad make test_check_gated_macros ;;
+    gated_cells)     step gated_cells make check_gated_cells ;;
+    gated_hold_share) step gated_hold_share make check_gated_hold_share ;;
+    gated_spares)    step gated_spares make check_gated_spares ;;
+    gated_spare_clocks) step gated_spare_clocks make check_gated_spare_clocks ;;
+    gated_spare_clocks_bad) step gated_spare_clocks_bad make test_check_gated_spare_clocks ;;
+    gated_views)     step gated_views make views_gated check_views_gated ;;
+    gated_views_bad) step gated_views_bad make test_check_views_gated ;;
+    gated_scan)      step gated_scan make gated_scan ;;
+    gated_equiv)     step gated_equiv make gated_equiv ;;
+    gated_equiv_bad) step gated_equiv_bad make test_gated_equiv ;;
     *)               step "$check" false ;;
   esac
 done
