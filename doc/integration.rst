@@ -392,3 +392,74 @@ an APB register, and moved one spare flop from ``clk`` to ``pclk`` with an APB r
 15 nets on Metal1 to Metal5 and Via1 to Via4 in 19 seconds, slack stayed at +0.492 ns setup and
 +0.062 ns hold in the stage's own timing, and ``signoff run --only
 frozen,routing,antenna,slack,equiv`` passed with ``base_layers`` unchanged (runs/r12).
+
+From set 1.1 to set 2.0
+=======================
+
+Release 2.0 (``make gated_route``, ``flow/gated/``) is a new layout of the same RTL on the
+updated kit, with 871 clock gates that synthesis inferred on the enables of the quiet registers
+(``doc/plan.rst``, "Clock gating"). To the chip it is a drop-in for 1.1: the die, the pins and
+their order, the keep-out, the 14 macros and the supply straps are 1.1's, which the sign-off's
+``frozen`` check holds against 1.1's DEF and ``make check_gated_macros`` against its macros. The
+abstract LEF has 1.1's pins, shapes and layers. It differs from 1.1's in two ways that the
+chip's tools read: the pins' antenna figures, which follow the new wiring inside, and the short
+wire pieces along the block's edges that the abstract lists as obstructions on Metal2 to
+Metal4 (718 rectangles against 643). Everything else is new: the netlist, the SPEF, the GDS,
+the Liberty models, the scan chains and the spare list. The chip must take the whole set 2.0
+(``make views_gated``, ``build/gated/views``) and make its scan patterns again.
+
+Timing and power, from the whole sign-off runs r11 (1.1) and r15 (2.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Set 1.1 (r11)
+     - Set 2.0 (r15)
+   * - Setup slack, func, slow / typical / fast
+     - +0.555 / +2.658 / +3.183 ns
+     - +0.674 / +2.607 / +3.196 ns
+   * - Hold slack, func, slow / typical / fast
+     - +0.210 / +0.129 / +0.063 ns
+     - +0.221 / +0.120 / +0.048 ns
+   * - Power on the workload (clock tree)
+     - 253.1 mW (37.7 mW)
+     - 216.2 mW (32.3 mW)
+   * - Cell area, placed cells
+     - 2.381 mm2, 142,849
+     - 2.294 mm2, 130,315
+   * - Wire length
+     - 7.40 m
+     - 7.27 m
+   * - ``clk`` insertion at the registers, slow (mean and range)
+     - 2.353 (2.281 to 2.511) ns
+     - 2.281 (2.199 to 2.405) ns
+   * - ``clk`` insertion, fast
+     - 1.060 (1.008 to 1.162) ns, the ECO's
+     - 1.033 (0.970 to 1.101) ns
+   * - ``pclk`` insertion, slow / fast
+     - 1.015 / 0.474 ns, the ECO's
+     - 1.678 / 0.762 ns
+   * - Port skew, clock skew, clock slew
+     - 0.094 ns, 0.845 ns, 88 ps
+     - 0.118 ns, 0.206 ns, 61 ps
+   * - Static IR drop
+     - 0.15%
+     - 0.22%
+   * - Decap
+     - 71,803 cells, 2,227 pF
+     - 81,676 cells, 2,605 pF
+
+The chip's tree must balance against the new insertion delay. ``clk`` arrives about 70 ps
+earlier than in 1.1 at the slow corner, and ``pclk`` about 660 ps later, since its tree now runs
+through the shadow registers' gates. The typical corner gives 1.486 ns for ``clk`` and 1.091 ns
+for ``pclk`` (``scripts/timing_summary.py insertion`` on the sign-off run of r15).
+
+The spare clusters of 2.0 have the mix, ties, names and reach of 1.1 (``kpd_spares.tsv`` in the
+set): 118 clusters, every logic cell within 147.7 um of a cluster's centre. Their places are new.
+Every spare flop is clocked by ``clk`` from a leaf that clocks registers only, with the
+registers around it (``make check_gated_spare_clocks``), so none of 1.1's early spare flops
+remains. A flop stands by the nearest free register, median 67 um and at most 312 um from its
+cluster, and the farthest logic cell lies 351 um from a spare flop. The metal-only procedure of
+1.1 (``eco/metal_fix.tcl``) applies unchanged to a copy of the 2.0 database, but it has been
+tried on 1.1 only.

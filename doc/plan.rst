@@ -851,3 +851,215 @@ extra rules settles whether rule M1.b stays clean (``runs/``).
 
 The order of the stage is: fill out, spares placed and tied, decap, routing of the new nets, fill
 of what remains, extracted timing. A database is saved after each step.
+
+Clock gating (release 2.0)
+==========================
+
+Release 2.0 is the same block with clock gates on its quiet registers, laid out anew on the
+updated kit as a drop-in for 1.1. Its target is the workload's power, at most 225 mW against
+1.1's 253.1 mW, with every limit of 1.1 kept, at least +0.25 ns of setup slack at the slow corner,
+and no more cell area than 1.1.
+
+Where the power goes
+--------------------
+
+In 1.1, flip-flops draw 112.7 mW, the SRAMs 74.3 mW and the clock tree 37.2 mW of the 253.1 mW
+(the sign-off's power check of 1.1, split by ``make power_groups``, runs/r14). A register that
+holds its value still draws nearly all of its power at its clock pin, about 5.0 uW at 127.5 MHz.
+7,921 registers were clocked on every cycle while their output toggled on fewer than 2% of the
+cycles, which cost 39.8 mW. Most of them are written under an enable in the RTL, so synthesis
+can put a clock gate on that enable:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 10 14
+
+   * - Registers
+     - Enable in the RTL
+     - Bits
+     - Gate open (workload)
+   * - Compactor FIFO, 120 rows of 32 bits
+     - the row's write (``bank_write`` and ``bank_row``)
+     - 3,840
+     - under 0.1%
+   * - Filter coefficients, ten filters a lane
+     - ``coefficient_load``, as a commit passes the filter
+     - 1,100
+     - under 0.1%
+   * - Configuration staging copy and held snapshot
+     - ``commit_take`` (the scheduler takes a commit at a frame start of octave 0) and
+       ``snapshot_take``
+     - 392
+     - under 0.1%
+   * - Shadow registers (``pclk``)
+     - the APB write of each register
+     - 322
+     - under 0.1% of ``pclk`` cycles
+   * - Ingress FIFO, pack, skid and beat registers
+     - the beat's write
+     - 385
+     - 0% to 100%
+   * - Candidate queue, merger, scheduler, egress and the rest
+     - their loads
+     - 655
+     - 0% to 100% (mean 26%)
+
+The duty is the gate's output toggles against its clock's, from the sign-off's activity of the
+workload on the 2.0 netlist (``scripts/power_groups.py --gates``). On this workload
+``pix_tvalid`` is high on 90.3% of the cycles and ``kp_tready`` on all but 0.002%, so the
+ingress and egress gates are open most of the time. A stream with more stalls or back-pressure
+would close them more often and save a little more. The ``pclk`` snapshot registers
+(``SNAP_*``, loaded on ``snapshot_load``) keep their multiplexers, and so do the staged copies
+of kernel, contrast and edge limit in each lane (596 flops, 3.3 mW), which reload on every cycle
+in the RTL, so that only an RTL change could gate them. The target is met without them, so
+``rtl/`` stays as it is.
+
+Which groups get a gate
+-----------------------
+
+Synthesis turns every register enable that at least 8 bits share into a gate
+(``sg13g2_slgcp_1``), at most 8 bits behind one gate, and leaves alone the registers behind the
+RTL's own gates (``flow/gated/config.mk``). On the workload an inferred gate draws 2.0 uW and a
+quiet register on a free clock 5.0 uW (run ``gated-p1`` of r14), so a gate over n bits that is
+open for a share d of the cycles saves about 5.0 n (1 - d) - 2.0 uW. That pays from
+n (1 - d) = 0.4, which is a single bit open under 60% of the cycles. In area the gate
+(30.8 um2) replaces the hold multiplexer of every bit (``sg13g2_mux2_1``, 18.1 um2), so it pays
+from two bits. We still ask for 8 bits a set, because each gate drives its registers directly
+as a leaf of at most 8 (the kit's fanout limit) and adds a sink to the upper tree. Without a
+minimum, synthesis split the same sets into 1,430 gates of 4.7 bits on average, against 871
+gates of 7.7 bits with it, for 18 more bits gated. 182 bits in sets under 8 keep their
+multiplexers, and 322 of the gated sets keep a multiplexer beside the gate for a term of their
+enable that the gate does not cover. Three groups turn out busy on this workload (the egress's
+output registers and the ingress beat register, open on every cycle); they cost 21 gates, about
+0.04 mW, and stay, since dropping them would need a per-register list in synthesis.
+
+The budget against the target, from the power checks of 1.1 and 2.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Expected
+     - Measured
+   * - 1.1
+     -
+     - 253.1 mW
+   * - Quiet ``clk`` groups gated (FIFO, coefficients, staging and snapshot), 5,332 bits
+     - -26.6 mW
+     -
+   * - Shadow registers on ``pclk``, 322 bits at 40 MHz
+     - -0.5 mW
+     -
+   * - Busy groups gated, 1,040 bits
+     - -0.3 to +4.9 mW
+     -
+   * - 871 gates at 2.0 uW
+     - +1.7 mW
+     -
+   * - Leaf nets and buffers of the tree behind closed gates
+     - not estimated
+     -
+   * - Flip-flops, tree and gates in all (the groups of the power report)
+     -
+     - -36.9 mW: flip-flops -32.2, tree -7.1, gates +1.8, other logic +0.6
+   * - 2.0
+     - about 226 mW before the tree's share
+     - 216.2 mW (r15)
+
+Where the gates stand and how the tree runs through them
+--------------------------------------------------------
+
+The placer puts each inferred gate beside its registers, which it drives directly as a leaf
+(at most 8). The tree builder takes the gate's clock pin as a sink of the ``clk`` tree and
+balances the registers behind the gate with the free ones, so the gate's clock pin comes about
+one gate delay before the registers it drives. The RTL's gates (``kpd_clock_gate``) drive larger
+groups (``u_product_gate`` of a vertical filter, 99 flops) through a subtree of their own, as in
+1.0. On the 2.0 layout the ``clk`` registers
+arrive between 2.199 and 2.405 ns at the slow corner (mean 2.281 ns) and between 0.970 and 1.101
+ns at the fast one, against 2.280 to 2.511 ns and 1.008 to 1.162 ns in 1.1 (run r15, the ECO's
+tree that 1.1 kept). The ``pclk`` tree now runs through the shadow registers' gates and arrives
+at 1.678 ns at the slow corner, against 1.015 ns in 1.1.
+
+The gate's latch closes at the rising edge of its own clock pin, so the enable has the period
+less that early clock and the gate's setup. The worst enable path has +2.03 ns at the slow corner
+(``kp_tready`` into an egress gate), the worst one from a register +2.27 ns
+(``u_compact.write_row[0]`` into a FIFO row gate), and the worst enable hold at the fast corner
+is +0.14 ns (``pix_tvalid`` into an ingress gate) and +0.23 ns from a register (r15).
+
+The worst setup path of 1.1, ``g_lane[1].u_lane.g_vertical[0].u_vfilt.coefficients[45]`` to
+``product_pairs[3][19]`` (+0.555 ns), now launches from a gated branch, and its capture register
+sits behind the RTL gate ``u_product_gate``. A launch that arrives later than in 1.1, against the
+capture, takes that much from the path. It can give up its 0.555 ns less the 0.25 ns margin of
+the target, so the launch may lag the capture by at most 0.3 ns more than in 1.1. On the 2.0 layout the launch
+arrives at 2.252 ns and the capture at 2.338 ns at the slow corner, 86 ps later, and the path
+has +1.271 ns. The worst path from any coefficient to a product has +0.849 ns (r15).
+The sign-off's ``slack`` check times every path at both corners with the 5% OCV of the limits,
+so no path is left to this estimate.
+
+Scan, hold and port registers
+-----------------------------
+
+Every gate must pass the clock in shift, so that every chain flop shifts. Synthesis ties the
+test pin of the gates it infers, and the floorplan hook (``flow/gated/scan_replace.tcl``) joins
+each of them to ``scan_en``, as the RTL's gates are, and stops if any gate's test pin is still
+tied. ``sg13g2_lgcp_1`` has no test pin, so it stays barred. The chains are stitched after the
+first global placement as in 1.0, by the clock that the timer sees behind the gates, so each
+chain still has one clock. The spares are created later, after the first detailed placement,
+so no spare flop is on a chain. The chains are new, so the chip's scan patterns must be made
+again for 2.0.
+
+A gate adds a cell to the clock path of its registers but not to their data paths, so hold
+changes only by the skew between gated and free leaves. That matters where a free register
+feeds a gated one with no logic between (the compactor's ``info_arrival`` into ``info_next``,
+``write_data`` into the FIFO rows), where a gated register feeds an SRAM (``u_compact.entry_data``
+into the candidate queue), and on scan hops between gated and free neighbours. Hold repair aims
+at the margin of 1.0 (``HOLD_SLACK_MARGIN`` 0.05 ns) at both corners, and the macro branch stays
+about 0.8 ns ahead of the registers. On the 2.0 layout the worst hold
+slack is +0.221 ns at the slow corner and +0.048 ns at the fast one, on a scan hop between two
+gated registers (``u_ingress.fifo_data`` into ``u_tile_sched.current_word``); the worst into an
+SRAM is +0.082 ns at the fast corner, from the gated ingress FIFO into a tile buffer, and the
+candidate queue's SRAM has +0.190 ns. Hold buffers take 0.49% of the cell area (1,231 cells,
+``make check_gated_hold_share``), against 0.47% in 1.1 (r15).
+
+The port registers must stay within 300 ps of the mean arrival at the registers, from which the
+port budgets count (the constraints compute that mean from the built tree, so it follows the
+tree). The egress's output registers and the ingress's input registers are gated in 2.0. On the 2.0 layout the
+port registers lie within 118 ps of the mean at every corner (the sign-off's port skew, limit
+300 ps), and the clock skew over all registers is 206 ps (r15).
+
+Spares, outline and decap
+-------------------------
+
+The die is 1.1's (2,776.32 x 2,010.96 um), set in ``flow/gated/config.mk``: the gated netlist
+has 65,000 um2 less cell area than 1.0's, and 1.0's rule, which sizes the die from the
+synthesized area, would make it 42 um shorter. With the same die, the macro rows, the pins and
+the grid land where 1.1 has them (``make check_gated_macros``, the sign-off's ``frozen``).
+
+The spare clusters have the mix, ties and reach of 1.1 (``eco/spares.toml``). They are planned
+and placed after the first detailed placement and before the clock tree
+(``flow/gated/spares.tcl``), by 1.1's planner in the sites that no cell takes, so the legalizer
+has nothing to move. A first try that planned them on the global placement and legalized them
+at their grid points let the clusters' centres drift, and 16 cells ended up to 162 um from the
+nearest (r14). Each spare flop goes to the free site nearest to a register that the root clock
+drives directly, and after the tree it joins that register's leaf if the tree put it elsewhere
+(``flow/gated/cts_repair.tcl``). Left at its cluster's centre, a flop often got a leaf of its own
+and arrived up to 60 ps outside the range of the registers around it. ``make
+check_gated_spare_clocks`` shows that no spare flop is behind a gate or on a leaf that clocks
+anything but registers, and that each arrives within the range of the registers within 100 um
+and on its own leaf. It fails on 1.1, where 14 flops share a leaf with a clock gate. The price is
+distance: where every register around a cluster is gated (the compactor's FIFO), the flop stands
+by the nearest free register, up to 312 um from its cluster (median 67 um), and the farthest
+logic cell lies 351 um from a spare flop (1.1: 345 um). All 2.0 spare flops are on ``clk``, so a
+fix that needs a ``pclk`` register moves the flop's clock as the 1.1 procedure does.
+
+Decap goes in before detailed routing (``flow/gated/decap.tcl``), with the cells and target of
+1.1, and fill after it, widest first.
+
+What changes for the chip
+-------------------------
+
+The abstract is 1.1's: the same die, pins, pin order, keep-out, macros and supply straps, which
+the sign-off's ``frozen`` table holds against 1.1's DEF. Everything inside changes: the netlist,
+the SPEF, the GDS, the Liberty models (arcs and insertion delay), the scan chains and the power.
+The integration notes give the figures.

@@ -6,7 +6,7 @@ RTL freeze
 ==========
 
 The RTL is frozen as it stands in commit 51001b8, the last commit that changed ``rtl/``. Runs
-r05 and later were made on that RTL. Release 1.0 is run r10, on commit 37423d6, and release 1.1 run r12, on commit 433168b. After the freeze
+r05 and later were made on that RTL. Release 1.0 is run r10, on commit 37423d6, and release 1.1 run r12, on commit 433168b. Release 2.0 has no release run yet. After the freeze
 an RTL change needs a reason from a report, a review or a failing test.
 
 Table
@@ -145,10 +145,41 @@ same corner. Area is standard-cell area without macros.
      - 0 (sign-off drc, main rules)
      - 2.298, ECO 2.354, 1.1 2.381
 
-Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``, ``r10_release.rst``, ``r11_spares_decap.rst``, ``r12_release_1_1.rst``.
+   * - r13
+     - 1.1 rebuilt from a fresh checkout of e4faf85, its view hashes kept as the reference of
+       ``make check_release_1_1``
+     - views
+     - as r12
+     -
+     -
+     -
+     -
+     - 2.381
+   * - r14
+     - release 2.0 trials: clock gates from synthesis, 1.1's die, spares after the first
+       detailed placement, each spare flop on a leaf of registers; power 217.1 mW on the
+       first layout
+     - GDS, sign-off ``--only`` runs
+     - +0.545 (first layout)
+     - 0.000
+     - +0.045 (fast)
+     - 0 after detailed route
+     -
+     - 2.29
+   * - r15
+     - release 2.0: whole sign-off without ``--release``, extra DRC rules
+     - SIGNOFF FAIL on ``record`` alone (no rows yet), 30 passed
+     - +0.674
+     - 0.000
+     - +0.221 (fast +0.048)
+     - 0 after detailed route
+     - 0 (main and extra rules)
+     - 2.294
+
+Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``, ``r10_release.rst``, ``r11_spares_decap.rst``, ``r12_release_1_1.rst``, ``r13_release_1_1_reference.rst``, ``r14_gated_trials.rst``, ``r15_gated_signoff.rst``.
 ``r10_views_kpd.tsv`` and ``r10_views_kpd_eco.tsv`` hold the hashes of r10's two view sets,
 written by ``scripts/compare_views.py``, which ``make check_release_1_0`` compares later builds
-with.
+with, and ``r13_views_kpd_spares.tsv`` those of set 1.1 for ``make check_release_1_1``.
 
 ``signoff.csv`` is written by ``signoff run signoff/kpd.toml --record`` (rows ``kpd``, r07) and
 ``signoff run signoff/kpd_eco.toml --record`` (rows ``kpd_eco``, from the ECO database of r09),

@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 r14: release 2.0, clock gating and the flow that carries it
-==========================================================
+===========================================================
 
 The 2.0 flow (``flow/gated.mk``, ``flow/gated/``) synthesizes the frozen RTL on the updated kit
 with clock gates inferred from the register enables, and lays it out with the spares and decap

@@ -14,6 +14,21 @@ The floorplan of release 1.1: macros labelled, standard cells coloured by unit, 
 (rings) and spare flops (squares) marked, wiring off. `make floorplan_picture` generates the
 picture from the 1.1 layout.
 
+**Release 2.0, not yet signed off.** Release 2.0 is the same RTL with 871 clock gates that
+synthesis infers on the enables of the quiet registers, laid out anew on the updated kit as a
+drop-in for 1.1: the same die, pins, pin order, macros and supply straps, with the spare clusters
+and decap of 1.1 placed inside the flow (`flow/gated/`, `make gated_route`). Its whole sign-off
+without `--release`, with the kit's extra DRC rules, passed 30 checks, among them every goal
+(power 216.2 mW against the goal of 225 and 1.1's 253.1, setup +0.674 ns, cell area 2.294 mm2),
+DRC with the extra rules, LVS, the testbench, coverage and mutants, and printed SIGNOFF FAIL for
+one check, `record`, because `runs/signoff.csv` had no rows of `kpd_gated` yet (runs/r15). A
+run with `--record` writes them (r16). The next whole run and the `--release` run of `make
+signoff` on a clean clone are still to do, so 1.1 remains the release for tape-out.
+`doc/plan.rst` ("Clock gating") gives the plan and `doc/integration.rst` what changes for the
+chip.
+
+<img src="doc/images/kpd_floorplan_2_0.png" width="560" alt="kpd floorplan, release 2.0: macros, cells by unit, spare clusters">
+
 **Release 1.1, signed off.** `make signoff` on a clean clone of commit 433168b rebuilt the
 frozen block, the ECO of the late kit update and release 1.1, their three hand-off sets and the
 metal-only trial, and `signoff run --release` gave **SIGNOFF PASS kpd: 30 passed**, **SIGNOFF
@@ -40,36 +55,36 @@ and goes through the ECO flow as a patch in `eco/`. None was needed for the kit 
 
 ## Targets and results
 
-Each figure names its run. r08 is the frozen block's whole sign-off, r09 the ECO's and r11
-release 1.1's, each with the extra DRC rules. The release runs r10 (commit 37423d6) and r12
+Each figure names its run. r08 is the frozen block's whole sign-off, r09 the ECO's, r11
+release 1.1's and r15 release 2.0's, each with the extra DRC rules. The release runs r10 (commit 37423d6) and r12
 (commit 433168b) rebuilt them and gave the same figures in every column.
 
-| Target (specification) | Limit | Frozen block (r08) | ECO, updated kit (r09) | 1.1, spares and decap (r11) |
-|---|---|---|---|---|
-| Throughput, lane cycles per tile (`bench`, `goals`) | at most 4,096 | 2,048 x 2 = 4,096 | 4,096 | 4,096 |
-| Die area, goal of the outline (`goals`) | at most 5,600,000 um2 | 5,583,070 um2 | 5,583,070 um2 | 5,583,070 um2 |
-| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty (`slack`) | 7.843 ns, WNS >= 0 | +0.542 ns | +0.555 ns | +0.555 ns |
-| Hold at slow and fast, 50 ps uncertainty (`slack`) | WNS >= 0 | +0.182 ns, +0.052 ns | +0.209 ns, +0.063 ns | +0.210 ns, +0.063 ns |
-| Setup in `shift` (`slack`) | met | +6.097 ns | +5.985 ns | +5.984 ns |
-| Clock skew, port skew, clock slew (`clocks`) | port registers within 300 ps; slew 150 ps | 0.195 ns, 0.084 ns, 64 ps | 0.231 ns, 0.095 ns, 67 ps | 0.845 ns (14 spare flops, see below), 0.094 ns, 88 ps |
-| Router violations, antennas, DRC, LVS | none | 0, 0, 0 (main and extra rules), clean | 0, 0, 0 (main and extra rules), clean | 0, 0, 0 (main and extra rules, M1.b included), clean |
-| Static IR drop (`ir`) | 2% per rail | 0.14% | 0.14% | 0.15% |
-| Power on the workload (`power`) | ECO at most 260 mW (goal) | 248 mW | 252 mW | 253 mW (goal at most 254) |
-| Cell area (`placement`) | ECO at most 2,413,000 um2 (goal) | 2.298 mm2 | 2.354 mm2 | 2.381 mm2 (goal at most 2.382) |
-| Banned cells of the kit update | none in the ECO | 27,308 (before the update) | 0 (`make check_eco_cells`) | 0 (`make check_spares`) |
-| Hold buffers, no delay cells | under 2% of cell area | 0.39% (1,213) | 0.47% (1,214) (`make check_eco_hold_share`) | the same 1,214 |
-| Macros, pins, outline as frozen | unchanged | | unchanged (`frozen`, `make check_eco_macros`) | unchanged, and every ECO cell in place (`frozen`) |
-| Coverage (`coverage`) | 90% of lines and branches | 99.8%, 99.4% | 99.8%, 99.4% | 99.8%, 99.4% |
-| Mutants caught (`mutants`) | 85% of all, 70% of control | 100%, 100% | 100%, 100% | 100%, 100% |
-| Starting utilization (`make check_utilization`) | 62% | 61.9% | same outline | same outline |
-| Macro clock advance (plan, flow report) | about 0.8 ns at slow | 0.813 ns slow, 0.346 ns fast | | |
-| Scan chains (`make scan`, `make eco_scan`) | 16, every chain flushes | 16 chains, 16,794 flops | the same | the same, spare flops off the chains (`make spares_scan`) |
-| Equivalence with the RTL (`make equiv`, `make eco_equiv`) | equivalent | equivalent | equivalent | equivalent (sign-off `equiv`, `rtl`) |
-| Hand-off views read back (`make check_views`, `make check_views_eco`) | every check passes | pass | pass | pass (`make check_views_spares`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (r08, and r10 with `--release`) | SIGNOFF PASS, 31 passed (r09, and r10 with `--release`) | SIGNOFF PASS, 30 passed (r11) |
-| Spare clusters, reach (`make check_spares`) | every logic cell within 150 um | | | 121 clusters, 146.8 um, 1.15% of cell area |
-| Decap (`make check_spares`) | planned in `doc/plan.rst` | none | none | 71,803 cells, 2,227 pF |
-| Metal-only trial on a copy (`--only frozen,routing,antenna,slack,equiv`) | pass, base layers unchanged | | | pass, 15 nets rerouted |
+| Target (specification) | Limit | Frozen block (r08) | ECO, updated kit (r09) | 1.1, spares and decap (r11) | 2.0, clock gates (r15) |
+|---|---|---|---|---|---|
+| Throughput, lane cycles per tile (`bench`, `goals`) | at most 4,096 | 2,048 x 2 = 4,096 | 4,096 | 4,096 | 4,096 |
+| Die area, goal of the outline (`goals`) | at most 5,600,000 um2 | 5,583,070 um2 | 5,583,070 um2 | 5,583,070 um2 | 5,583,070 um2 |
+| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty (`slack`) | 7.843 ns, WNS >= 0 | +0.542 ns | +0.555 ns | +0.555 ns | +0.674 ns (goal at least +0.25) |
+| Hold at slow and fast, 50 ps uncertainty (`slack`) | WNS >= 0 | +0.182 ns, +0.052 ns | +0.209 ns, +0.063 ns | +0.210 ns, +0.063 ns | +0.221 ns, +0.048 ns |
+| Setup in `shift` (`slack`) | met | +6.097 ns | +5.985 ns | +5.984 ns | +6.103 ns |
+| Clock skew, port skew, clock slew (`clocks`) | port registers within 300 ps; slew 150 ps | 0.195 ns, 0.084 ns, 64 ps | 0.231 ns, 0.095 ns, 67 ps | 0.845 ns (14 spare flops, see below), 0.094 ns, 88 ps | 0.206 ns, 0.118 ns, 61 ps |
+| Router violations, antennas, DRC, LVS | none | 0, 0, 0 (main and extra rules), clean | 0, 0, 0 (main and extra rules), clean | 0, 0, 0 (main and extra rules, M1.b included), clean | 0, 0, 0 (main and extra rules), clean |
+| Static IR drop (`ir`) | 2% per rail | 0.14% | 0.14% | 0.15% | 0.22% |
+| Power on the workload (`power`) | ECO at most 260 mW (goal) | 248 mW | 252 mW | 253 mW (goal at most 254) | 216 mW (goal at most 225) |
+| Cell area (`placement`) | ECO at most 2,413,000 um2 (goal) | 2.298 mm2 | 2.354 mm2 | 2.381 mm2 (goal at most 2.382) | 2.294 mm2 (goal at most 2.382) |
+| Banned cells of the kit update | none in the ECO | 27,308 (before the update) | 0 (`make check_eco_cells`) | 0 (`make check_spares`) | 0 (`make check_gated_cells`) |
+| Hold buffers, no delay cells | under 2% of cell area | 0.39% (1,213) | 0.47% (1,214) (`make check_eco_hold_share`) | the same 1,214 | 0.49% (1,231) (`make check_gated_hold_share`) |
+| Macros, pins, outline as frozen | unchanged | | unchanged (`frozen`, `make check_eco_macros`) | unchanged, and every ECO cell in place (`frozen`) | as 1.1 (`frozen` against 1.1, `make check_gated_macros`) |
+| Coverage (`coverage`) | 90% of lines and branches | 99.8%, 99.4% | 99.8%, 99.4% | 99.8%, 99.4% | 99.8%, 99.4% |
+| Mutants caught (`mutants`) | 85% of all, 70% of control | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Starting utilization (`make check_utilization`) | 62% | 61.9% | same outline | same outline | 1.1's outline |
+| Macro clock advance (plan, flow report) | about 0.8 ns at slow | 0.813 ns slow, 0.346 ns fast | | | |
+| Scan chains (`make scan`, `make eco_scan`) | 16, every chain flushes | 16 chains, 16,794 flops | the same | the same, spare flops off the chains (`make spares_scan`) | 16 chains, 16,794 flops, restitched, through the gates (`make gated_scan`) |
+| Equivalence with the RTL (`make equiv`, `make eco_equiv`) | equivalent | equivalent | equivalent | equivalent (sign-off `equiv`, `rtl`) | equivalent in two steps (`make gated_equiv`; sign-off `equiv`, `rtl`) |
+| Hand-off views read back (`make check_views`, `make check_views_eco`) | every check passes | pass | pass | pass (`make check_views_spares`) | pass (`make check_views_gated`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (r08, and r10 with `--release`) | SIGNOFF PASS, 31 passed (r09, and r10 with `--release`) | SIGNOFF PASS, 30 passed (r11) | FAIL on `record` alone, 30 passed (r15); not yet released |
+| Spare clusters, reach (`make check_spares`) | every logic cell within 150 um | | | 121 clusters, 146.8 um, 1.15% of cell area | 118 clusters, 147.7 um, 1.17% of cell area |
+| Decap (`make check_spares`) | planned in `doc/plan.rst` | none | none | 71,803 cells, 2,227 pF | 81,676 cells, 2,605 pF |
+| Metal-only trial on a copy (`--only frozen,routing,antenna,slack,equiv`) | pass, base layers unchanged | | | pass, 15 nets rerouted | |
 
 The own scripts of both ran in r10 after the sign-offs: for the frozen block scan, xstate,
 equivalence, views, floorplan, utilization and hold share, and for the ECO the kit copy, banned
@@ -82,14 +97,14 @@ hierarchy.
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file, top `kpd` |
 | `model/` | the bit-exact reference model, its tests and the case generator |
-| `tests/` | generated test cases (`cases/`), the four-state and scan shift benches and their bad inputs |
+| `tests/` | generated test cases (`cases/`), the four-state, scan shift and directed benches and their bad inputs |
 | `tb/` | the self-checking testbench, `tb/README.rst` lists its runs |
 | `constraints/` | `kpd_func.sdc` and `kpd_shift.sdc` |
-| `flow/` | the layout flow: ORFS settings and our floorplan, macro, pin, grid, scan, clock and routing scripts |
+| `flow/` | the layout flow: ORFS settings and our floorplan, macro, pin, grid, scan, clock and routing scripts; `flow/gated/` holds what release 2.0 adds (its settings, outline, gate test pins, spares, spare clocks and decap) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, see `tools/README.rst` |
-| `signoff/` | the sign-off configurations of the frozen block (`kpd.toml`), the ECO (`kpd_eco.toml`), release 1.1 (`kpd_spares.toml`) and its metal-only trial (`kpd_spares_trial.toml`), the locked limits, and `pending` |
+| `signoff/` | the sign-off configurations of the frozen block (`kpd.toml`), the ECO (`kpd_eco.toml`), release 1.1 (`kpd_spares.toml`) and its metal-only trial (`kpd_spares_trial.toml`), release 2.0 (`kpd_gated.toml`), the locked limits, and `pending` |
 | `eco/` | the late kit update (the script that writes the updated kit, the ECO script and their checks), and release 1.1 (the spare planner, the spare and decap stage, the metal-only procedure and its trial, their checks) |
-| `scripts/` | the project's own checks (floorplan, utilization, hold share, scan flop count, view hashes), the timing summary, the floorplan picture, the routing trial's top and CI |
+| `scripts/` | the project's own checks (floorplan, utilization, hold share, scan flop count, view hashes, spare clocks), the timing summary, the power report by group and gate, the floorplan picture, the routing trial's top and CI |
 | `doc/` | `plan.rst` (the specification), `interface.rst` (ports and registers), `integration.rst`, `design_review.rst` |
 | `runs/` | the table of runs and a record of each that decided something |
 
@@ -109,21 +124,24 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's tests, checks that the generated cases are current, runs the sign-off
 command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesizes, places and
 routes the full design, streams its GDS, writes and reads back the hand-off views, routes the
-abstract in a small top (`make route_trial`), runs `signoff run --early` on the placed DEF and
-the sign-off's layout checks on the routed one (placement, macros, grid, routing, slack,
-constraints, crossings, structure), then the project's own checks: floorplan and chains,
-utilization, hold-buffer share, the four-state reset check, the scan shift through every chain,
-and the equivalence of the routed netlist with the RTL. It then runs the ECO through detailed
-routing and its GDS, the ECO's checks (the updated kit copy, banned cells, macros, hold share,
-scan shift, equivalence) and the ECO's views, and checks that the views of both 1.0 sets hash as
-in r10 (`make check_release_1_0`). Then it builds release 1.1 (`make spares`, its GDS and views),
-runs its own checks (`make check_spares`, `make check_views_spares`, `make spares_scan`), draws
-the floorplan picture and runs the metal-only trial (`make metal_fix`). The sign-off's layout
-checks run on the frozen block and on 1.1, side by side. Each own check also runs on a bad input,
-which must fail. It ends with a line `N passed, N failed`. Single steps: `make synth`, `make
-place`, `make route`, `make gds`, `make views`, `make eco`, `make eco_gds`, `make views_eco`,
-`make spares`, `make views_spares`, `make metal_fix`, `make bench`, `make scan`, `make equiv`,
-`make picture`, `make floorplan_picture`. Results go to `build/`, which is never committed.
+abstract in a small top (`make route_trial`), runs `signoff run --early` on the placed DEF, then
+the project's own checks: floorplan and chains, utilization, hold-buffer share, the four-state
+reset check, the directed simulation of the register file and the frame check (`make
+directed`), the scan shift through every chain, and the equivalence of the routed netlist with
+the RTL. It then runs the ECO through detailed routing and its GDS, the ECO's checks and views,
+and checks that the views of both 1.0 sets hash as in r10 (`make check_release_1_0`). It builds
+release 1.1 (`make spares`, its GDS and views), runs its own checks (`make check_spares`, `make
+check_views_spares`, `make spares_scan`), checks that set 1.1 hashes as in r13 (`make
+check_release_1_1`) and draws the floorplan picture. Then it builds release 2.0 through detailed
+routing and its GDS (`make gated_route gated_gds`) and runs its checks: macros as in 1.1, banned
+cells, hold share, spares, spare clocks, views, scan shift and equivalence. The sign-off's layout
+checks (placement, macros, grid, routing, slack, constraints, crossings, structure, and for 2.0
+`frozen`) run on the frozen block and on 2.0, side by side. Each own check also runs on a bad
+input, which must fail. It ends with a line `N passed, N failed`. Single steps: `make synth`,
+`make place`, `make route`, `make gds`, `make views`, `make eco`, `make eco_gds`, `make
+views_eco`, `make spares`, `make views_spares`, `make metal_fix`, `make gated_route`, `make
+views_gated`, `make bench`, `make scan`, `make equiv`, `make picture`, `make floorplan_picture`,
+`make gated_floorplan_picture`. Results go to `build/`, which is never committed.
 
 A dry run of `.ci/run` on a clean clone of commit d05b33b, with an empty HOME, printed "49
 passed, 0 failed" in 53 minutes. The sign-off's layout checks of the frozen block and of 1.1 run
@@ -138,11 +156,12 @@ printed "46 passed, 3 failed": the disk filled during the two layout runs, which
 "No space left on device", and the equivalence step after them (runs/r12).
 
 `make signoff` removes the layout results, rebuilds the frozen block from the RTL to the GDS and
-its views, then the ECO and its views, then release 1.1, its views and the metal-only trial. It
-runs the three whole sign-offs with `--release`, one after the other, the trial's `--only` run
-and every own check, and writes the worst paths and clock insertion delays of each run (`make
-timing_summary`). It took 127 minutes in r12, about half an hour for each sign-off run, and runs
-outside CI.
+its views, then the ECO and its views, release 1.1, its views and the metal-only trial, and
+release 2.0 and its views. It runs the four whole sign-offs with `--release`, one after the
+other, the trial's `--only` run and every own check, and writes the worst paths and clock
+insertion delays of each run (`make timing_summary`) and the power by group of 2.0 (`make
+power_groups`). It took 127 minutes in r12 with three sign-offs; with 2.0 it has not been run
+yet, and should take about three hours. It runs outside CI.
 
 ## Open items
 
@@ -151,6 +170,28 @@ filler cells and no metal fill, and the `rtl` check rests on random cycles for a
 its 54,752 compare points (the horizontal filters' products), as runs/r08 and r09 say. The
 sign-off has no check for banned cells, so the project's `check_eco_cells` stands in. The
 hand-off SDC was checked at the slow corner only.
+
+Release 2.0 leaves these open:
+
+- 2.0 is not released: `make signoff` with `--release` on a clean clone has not been run, and
+  `runs/signoff.csv` has no rows of `kpd_gated` yet, which its `record` check needs (a run with
+  `--record`). Until both are done, 1.1 is the release.
+- The spare flops of 2.0 stand by the nearest free register, median 67 um and at most 312 um
+  from their cluster, and the farthest logic cell lies 351 um from a spare flop (1.1: 345 um).
+  All are on `clk`. One (`spare_c047_g00`) arrives 40 ps before the gated FIFO registers within
+  100 um, with the free registers of its own leaf (runs/r14).
+- The project's equivalence check proves 2.0 in two steps (the synthesis netlist against the
+  RTL, then the layout netlist against the synthesis netlist). The direct proof of the layout
+  netlist against the RTL was left with 247 points open after 30 minutes. Its bad input ends as
+  inconclusive with the differing registers named, not as a definite difference.
+- The staged copies of kernel, contrast and edge limit (596 flops, 3.3 mW) stay on free clocks,
+  since only an RTL change could gate them. Three gated groups are open on every cycle of the
+  workload (21 gates).
+- The abstract's pins equal 1.1's, but its antenna figures and its edge obstructions on Metal2 to
+  Metal4 differ, and the chip-level routing trial was run on 1.0's abstract only.
+- The floorplan hook's stop on a tied gate test pin has not been seen to fire; the scan shift
+  through every chain of the 2.0 netlist is what shows that every gate passes the clock in
+  shift.
 
 Release 1.1 leaves these open (runs/r11):
 
