@@ -24,9 +24,10 @@ equiv, coverage, grid, electrical, parasitics, corners, frozen, exceptions, cons
 sdc, power, lvs, ir, macros, gatesim, routing, mutants, rtl, drc (main and extra rules, 0
 markers) and goals. The ``record`` check fails because this configuration had never been run
 with ``--record``. So r15 is not a sign-off. The whole run should have been started with
-``--record``, as r11 was for 1.1. Run r16 (``--only
+``--record``, as r11 was for 1.1. A run with ``--only
 bench,placement,exceptions,slack,power,design,constrained,routing --record`` on the same
-layout) writes the rows of ``kpd_gated``.
+layout, which would write the rows of ``kpd_gated``, passed its first six checks and was stopped
+before it ended, to give the machine to the CI dry run, so the rows are still missing.
 
 .. list-table::
    :header-rows: 1

@@ -22,8 +22,10 @@ without `--release`, with the kit's extra DRC rules, passed 30 checks, among the
 (power 216.2 mW against the goal of 225 and 1.1's 253.1, setup +0.674 ns, cell area 2.294 mm2),
 DRC with the extra rules, LVS, the testbench, coverage and mutants, and printed SIGNOFF FAIL for
 one check, `record`, because `runs/signoff.csv` had no rows of `kpd_gated` yet (runs/r15). A
-run with `--record` writes them (r16). The next whole run and the `--release` run of `make
-signoff` on a clean clone are still to do, so 1.1 remains the release for tape-out.
+run with `--record`, which writes them, was started after r15 and stopped to give the machine to
+the CI dry run, so the rows are still missing. That run, a whole run that then passes, and the
+`--release` run of `make signoff` on a clean clone are still to do, so 1.1 remains the release
+for tape-out.
 `doc/plan.rst` ("Clock gating") gives the plan and `doc/integration.rst` what changes for the
 chip.
 
