@@ -145,17 +145,23 @@ views_eco`, `make spares`, `make views_spares`, `make metal_fix`, `make gated_ro
 views_gated`, `make bench`, `make scan`, `make equiv`, `make picture`, `make floorplan_picture`,
 `make gated_floorplan_picture`. Results go to `build/`, which is never committed.
 
-A dry run of `.ci/run` on a clean clone of commit d05b33b, with an empty HOME, printed "49
-passed, 0 failed" in 53 minutes. The sign-off's layout checks of the frozen block and of 1.1 run
-side by side and took 11 and 20 minutes, 19 of the latter in the `routing` check of 1.1's wiring.
-That is more than the 30 minutes CI aims at, within its limit of 180. Left out of CI, because
-they take too long: the sign-off's DRC, LVS, gate-level simulation, power, IR drop and `rtl`
-checks on every layout, which only `make signoff` runs, the sign-off's layout checks on the ECO
-(`make eco_layout`, whose views CI holds to r10's), the metal-only trial's sign-off run (`make
-metal_fix_signoff`, 19 minutes), and `make eco_equiv_bad`, the equivalence check's bad input,
-which ran 12 minutes to an undecided verdict (runs/r09). An earlier dry run on commit b77745b
-printed "46 passed, 3 failed": the disk filled during the two layout runs, which stopped with
-"No space left on device", and the equivalence step after them (runs/r12).
+A dry run of `.ci/run` on a clean clone of commit 5c3b2d2, with an empty HOME, shared the
+machine with the whole sign-off r15 and was paused for 53 minutes during `gated_views`, so that
+its layout runs would not meet r15's DRC in memory. Its first 60 steps passed and none failed,
+in 6,977 s of step time, 3,180 s of them the pause. Several steps ran slower than alone
+(`function` 396 s). The 2.0 layout it rebuilt hashes as the one r15 signed (DEF SHA-256
+0b595b28...), and set 1.1 hashed as r13 (`make check_release_1_1`), the first rebuild of 1.1
+compared with a reference. At the time of writing its pair of layout runs was still in the
+sign-off's `routing` check of 2.0, which checks a few tiles again one at a time, over 60 minutes
+in (the frozen block's half had passed its 10 checks). The last steps, `eco_equiv`,
+`gated_equiv` and its bad input, had passed on the same netlists outside CI. So CI takes well
+over the 60 minutes that the 2.0 work asks for, most of it in that one check, and this is open.
+Left out of CI, because they take too long: the sign-off's DRC, LVS, gate-level simulation,
+power, IR drop and `rtl` checks on every layout, which only `make signoff` runs, the sign-off's
+layout checks on the ECO and on 1.1 (whose views CI holds to r10's and r13's), the metal-only
+trial (`make metal_fix`, `make metal_fix_signoff`), and `make eco_equiv_bad`, which ran 12
+minutes to an undecided verdict (runs/r09). An earlier dry run, on commit d05b33b, printed "49
+passed, 0 failed" in 53 minutes (runs/r12).
 
 `make signoff` removes the layout results, rebuilds the frozen block from the RTL to the GDS and
 its views, then the ECO and its views, release 1.1, its views and the metal-only trial, and
@@ -174,6 +180,10 @@ sign-off has no check for banned cells, so the project's `check_eco_cells` stand
 hand-off SDC was checked at the slow corner only.
 
 Release 2.0 leaves these open:
+
+- CI takes well over 60 minutes: the sign-off's `routing` check of the 2.0 layout, in the pair
+  of layout runs, ran over an hour in the last dry run. It needs a shorter form in CI, or a
+  place outside it with its own evidence.
 
 - 2.0 is not released: `make signoff` with `--release` on a clean clone has not been run, and
   `runs/signoff.csv` has no rows of `kpd_gated` yet, which its `record` check needs (a run with
