@@ -1,44 +1,58 @@
 #!/usr/bin/env bash
-# Runs every CI check in order, logs each under build/ci/, and ends with 'N passed, N failed'
+# Runs every CI check, logs each under build/ci/, and ends with 'N passed, N failed'.
+#
+# The checks run in five lanes side by side. Each lane runs its steps in
+# order, and a step that reads another lane's results waits for that step
+# (wait_for). A step whose input step failed is not run and counts as failed.
+#
+#   function  the testbench, coverage and mutants on the RTL (sign-off --only)
+#   frozen    1.0 flow through routing and GDS; then the ECO and 1.1; their checks
+#   checks    1.0's views and own checks, after 1.0's routing
+#   layout    the sign-off's layout checks of the frozen block, after 1.0's GDS
+#   gated     2.0 flow through routing and GDS, its checks, then its layout checks
+#
+# CI_CHECKS="a b c" runs only those steps, one after the other, in that order.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
+rm -f build/ci/*.step
 
+# Runs one step and writes its verdict to build/ci/NAME.step.
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" >"build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" > "build/ci/$name.step.part"
   else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
-    tail -n 15 "build/ci/$name.log" | sed 's/^/    /'
+    {
+      echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+      tail -n 15 "build/ci/$name.log" | sed 's/^/    /'
+    } > "build/ci/$name.step.part"
   fi
+  mv "build/ci/$name.step.part" "build/ci/$name.step"
+  cat "build/ci/$name.step"
 }
 
-# Runs two steps side by side and counts both. The sign-off's layout checks of
-# the frozen block and of release 2.0 take ten to twenty minutes each and hold
-# about 14 GB each, so they share the machine.
-step_pair() {
-  local first=$1 second=$2 words=$3
-  shift 3
-  ( step "$first" "${@:1:$words}" ) > "build/ci/$first.step" &
-  local pid=$!
-  shift "$words"
-  ( step "$second" "$@" ) > "build/ci/$second.step"
-  wait $pid
-  for name in "$first" "$second"; do
-    cat "build/ci/$name.step"
-    if grep -q "^PASS $name " "build/ci/$name.step"; then
-      passed=$((passed + 1))
-    else
-      failed=$((failed + 1))
-    fi
+# Waits until the named steps have ended; fails if one of them failed.
+wait_for() {
+  local name
+  for name in "$@"; do
+    while [ ! -f "build/ci/$name.step" ]; do sleep 5; done
+    grep -q "^PASS $name " "build/ci/$name.step" || return 1
   done
+}
+
+# Runs a step once the named steps have passed; otherwise records it as failed.
+after() {
+  local needs=$1 name=$2
+  shift 2
+  if wait_for $needs; then
+    step "$name" "$@"
+  else
+    echo "FAIL $name (0 s), not run: it needs $needs, which failed" > "build/ci/$name.step"
+    cat "build/ci/$name.step"
+  fi
 }
 
 # a sign-off run exits 0 on PASS, OPEN (every miss listed) and PARTIAL, 1 on FAIL, 2 on ERROR
@@ -48,24 +62,38 @@ signoff_step() {
   signoff run signoff/kpd.toml --out "$out" "$@"
 }
 
+# The sign-off's layout checks. On the frozen block they include routing. On
+# 2.0 its routing check rechecks six strips one after another, about 80
+# minutes on this machine (runs/r15), so CI leaves it to make signoff and the
+# whole run.
 layout_checks=placement,macros,grid,routing,slack,sdc,constrained,exceptions,crossings,structure
+gated_layout_checks=frozen,placement,macros,grid,slack,sdc,constrained,exceptions,crossings,structure
 
-for check in ${CI_CHECKS:-model cases function synth place route views views_bad route_trial route_trial_bad early floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad directed test_directed scan scan_bad equiv eco eco_kit eco_kit_bad eco_cells eco_cells_bad eco_macros eco_macros_bad eco_hold_share eco_hold_share_bad eco_scan eco_scan_bad eco_views eco_views_bad release_1_0 release_1_0_bad spares spares_check spares_check_bad spares_views spares_views_bad spares_scan release_1_1 release_1_1_bad floorplan_picture floorplan_picture_bad gated gated_macros gated_macros_bad gated_cells gated_hold_share gated_spares gated_spare_clocks gated_spare_clocks_bad gated_views gated_views_bad gated_scan layouts eco_equiv gated_equiv gated_equiv_bad}; do
-  case $check in
+# Every step, in the order of a serial run
+all_steps="model cases platform function synth place route views views_bad route_trial route_trial_bad early
+  floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad directed
+  test_directed scan scan_bad equiv layout eco eco_kit eco_kit_bad eco_cells eco_cells_bad eco_macros
+  eco_macros_bad eco_hold_share eco_hold_share_bad eco_scan eco_scan_bad eco_views eco_views_bad eco_equiv
+  release_1_0 release_1_0_bad spares spares_check spares_check_bad spares_views spares_views_bad spares_scan
+  release_1_1 release_1_1_bad floorplan_picture floorplan_picture_bad gated gated_cells gated_hold_share
+  gated_spares gated_spare_clocks gated_views gated_views_bad gated_scan gated_equiv gated_equiv_bad
+  gated_macros gated_macros_bad gated_spare_clocks_bad gated_layout"
+
+run_step() {
+  case $1 in
     model)           step model python3 -m pytest -q model ;;
     cases)           step cases make check-cases ;;
-    function)        step function signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants ;;
+    platform)        step platform make eco_platform ;;
+    function)        step function signoff_step build/signoff/ci-function -j 4 --only lock,design,bench,coverage,mutants ;;
     synth)           step synth make synth ;;
     place)           step place make place ;;
-    route)           step route make route ;;
+    route)           step route make route gds ;;
     views)           step views make gds views check_views ;;
     views_bad)       step views_bad make test_check_views ;;
     route_trial)     step route_trial make route_trial ;;
     route_trial_bad) step route_trial_bad make test_route_trial ;;
     early)           step early signoff run signoff/kpd.toml --early build/flow/results/place/kpd.def --out build/signoff/ci-early ;;
-    layout)          step layout signoff_step build/signoff/ci-layout --only $layout_checks ;;
-    layouts)         step_pair layout gated_layout 4 signoff_step build/signoff/ci-layout --only $layout_checks \
-                       make gated_layout GATED_LAYOUT_OUT=build/signoff/ci-gated-layout ;;
+    layout)          step layout signoff_step build/signoff/ci-layout -j 8 --only $layout_checks ;;
     floorplan)       step floorplan make check_floorplan ;;
     floorplan_bad)   step floorplan_bad make test_check_floorplan ;;
     utilization)     step utilization make check_utilization ;;
@@ -119,9 +147,72 @@ for check in ${CI_CHECKS:-model cases function synth place route views views_bad
     gated_scan)      step gated_scan make gated_scan ;;
     gated_equiv)     step gated_equiv make gated_equiv ;;
     gated_equiv_bad) step gated_equiv_bad make test_gated_equiv ;;
-    *)               step "$check" false ;;
+    gated_layout)    step gated_layout make gated_layout GATED_LAYOUT_OUT=build/signoff/ci-gated-layout \
+                       GATED_LAYOUT_CHECKS=$gated_layout_checks ;;
+    *)               step "$1" false ;;
   esac
-done
+}
 
+# Runs the named steps in order once the steps in $1 have passed.
+lane() {
+  local needs=$1 name
+  shift
+  for name in "$@"; do
+    if [ -n "$needs" ] && ! wait_for $needs; then
+      echo "FAIL $name (0 s), not run: it needs $needs, which failed" > "build/ci/$name.step"
+      cat "build/ci/$name.step"
+    else
+      run_step "$name"
+    fi
+  done
+}
+
+if [ -n "${CI_CHECKS:-}" ]; then
+  steps=$CI_CHECKS
+  for name in $steps; do run_step "$name"; done
+else
+  steps=$all_steps
+  # The ECO's platform comes first, since both the ECO and 2.0 build on it.
+  lane "" model cases platform
+  lane "" function &
+  function_lane=$!
+  (
+    lane "" synth place route
+    lane route eco
+    lane eco spares
+    lane "eco spares" eco_kit eco_kit_bad eco_cells eco_cells_bad eco_macros eco_macros_bad \
+      eco_hold_share eco_hold_share_bad eco_scan eco_scan_bad eco_views eco_views_bad \
+      spares_check spares_check_bad spares_views spares_views_bad spares_scan release_1_1 release_1_1_bad \
+      floorplan_picture floorplan_picture_bad eco_equiv
+    lane "views eco_views" release_1_0 release_1_0_bad
+  ) &
+  frozen_lane=$!
+  (
+    lane route views views_bad route_trial route_trial_bad early floorplan floorplan_bad utilization \
+      utilization_bad hold_share hold_share_bad xstate xstate_bad directed test_directed scan scan_bad equiv
+  ) &
+  checks_lane=$!
+  lane route layout &
+  layout_lane=$!
+  (
+    lane "" gated gated_cells gated_hold_share gated_spares gated_spare_clocks gated_views gated_views_bad \
+      gated_scan gated_equiv gated_equiv_bad
+    lane "gated spares" gated_macros gated_macros_bad gated_spare_clocks_bad gated_layout
+  ) &
+  gated_lane=$!
+  wait $function_lane $frozen_lane $checks_lane $layout_lane $gated_lane
+fi
+
+passed=0
+failed=0
+for name in $steps; do
+  if [ -f "build/ci/$name.step" ] && grep -q "^PASS $name " "build/ci/$name.step"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    [ -f "build/ci/$name.step" ] || echo "FAIL $name (0 s), not run"
+  fi
+done
+echo "CI took $SECONDS s"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
