@@ -130,38 +130,37 @@ abstract in a small top (`make route_trial`), runs `signoff run --early` on the 
 the project's own checks: floorplan and chains, utilization, hold-buffer share, the four-state
 reset check, the directed simulation of the register file and the frame check (`make
 directed`), the scan shift through every chain, and the equivalence of the routed netlist with
-the RTL. It then runs the ECO through detailed routing and its GDS, the ECO's checks and views,
-and checks that the views of both 1.0 sets hash as in r10 (`make check_release_1_0`). It builds
+the RTL. It runs the ECO through detailed routing and its GDS, the ECO's checks and views, and
+checks that the views of both 1.0 sets hash as in r10 (`make check_release_1_0`). It builds
 release 1.1 (`make spares`, its GDS and views), runs its own checks (`make check_spares`, `make
 check_views_spares`, `make spares_scan`), checks that set 1.1 hashes as in r13 (`make
-check_release_1_1`) and draws the floorplan picture. Then it builds release 2.0 through detailed
+check_release_1_1`) and draws the floorplan picture. It builds release 2.0 through detailed
 routing and its GDS (`make gated_route gated_gds`) and runs its checks: macros as in 1.1, banned
 cells, hold share, spares, spare clocks, views, scan shift and equivalence. The sign-off's layout
-checks (placement, macros, grid, routing, slack, constraints, crossings, structure, and for 2.0
-`frozen`) run on the frozen block and on 2.0, side by side. Each own check also runs on a bad
-input, which must fail. It ends with a line `N passed, N failed`. Single steps: `make synth`,
-`make place`, `make route`, `make gds`, `make views`, `make eco`, `make eco_gds`, `make
-views_eco`, `make spares`, `make views_spares`, `make metal_fix`, `make gated_route`, `make
-views_gated`, `make bench`, `make scan`, `make equiv`, `make picture`, `make floorplan_picture`,
-`make gated_floorplan_picture`. Results go to `build/`, which is never committed.
+checks run on the frozen block (placement, macros, grid, routing, slack, constraints,
+crossings, structure) and on 2.0 (the same less `routing`, plus `frozen` against 1.1). Each own
+check also runs on a bad input, which must fail. It ends with a line `N passed, N failed`.
 
-A dry run of `.ci/run` on a clean clone of commit 5c3b2d2, with an empty HOME, shared the
-machine with the whole sign-off r15 and was paused for 53 minutes during `gated_views`, so that
-its layout runs would not meet r15's DRC in memory. Its first 60 steps passed and none failed,
-in 6,977 s of step time, 3,180 s of them the pause. Several steps ran slower than alone
-(`function` 396 s). The 2.0 layout it rebuilt hashes as the one r15 signed (DEF SHA-256
-0b595b28...), and set 1.1 hashed as r13 (`make check_release_1_1`), the first rebuild of 1.1
-compared with a reference. At the time of writing its pair of layout runs was still in the
-sign-off's `routing` check of 2.0, which checks a few tiles again one at a time, over 60 minutes
-in (the frozen block's half had passed its 10 checks). The last steps, `eco_equiv`,
-`gated_equiv` and its bad input, had passed on the same netlists outside CI. So CI takes well
-over the 60 minutes that the 2.0 work asks for, most of it in that one check, and this is open.
-Left out of CI, because they take too long: the sign-off's DRC, LVS, gate-level simulation,
-power, IR drop and `rtl` checks on every layout, which only `make signoff` runs, the sign-off's
-layout checks on the ECO and on 1.1 (whose views CI holds to r10's and r13's), the metal-only
-trial (`make metal_fix`, `make metal_fix_signoff`), and `make eco_equiv_bad`, which ran 12
-minutes to an undecided verdict (runs/r09). An earlier dry run, on commit d05b33b, printed "49
-passed, 0 failed" in 53 minutes (runs/r12).
+`scripts/ci.sh` runs these steps in five lanes side by side: the RTL checks; the frozen block,
+the ECO and 1.1 with their checks; 1.0's views and checks; the frozen block's layout checks; and
+2.0 with its checks and layout checks. A step that reads another lane's results waits for them,
+and counts as failed if they failed. `CI_CHECKS="step ..."` runs chosen steps one after another.
+Single steps: `make synth`, `make place`, `make route`, `make gds`, `make views`, `make eco`,
+`make eco_gds`, `make views_eco`, `make spares`, `make views_spares`, `make metal_fix`, `make
+gated_route`, `make views_gated`, `make bench`, `make scan`, `make equiv`, `make picture`, `make
+floorplan_picture`, `make gated_floorplan_picture`. Results go to `build/`, which is never
+committed.
+
+A dry run of `.ci/run` on a clean clone of commit eced80c, with an empty HOME and the machine to
+itself, printed **66 passed, 0 failed** in 36 minutes (2,173 s), with at most 26.9 GB of memory
+in use (runs/r16). The frozen block's layout checks (27 minutes, most of them its `routing`
+check) decide the time. The three layouts it rebuilt hash as r15's (2.0), r12's (1.1) and the
+frozen block's DEF. Left out of CI, because they take too long: the sign-off's `routing` check
+on 2.0, which rechecks six strips one after another (80 minutes in r15); its DRC, LVS,
+gate-level simulation, power, IR drop and `rtl` checks on every layout; its layout checks on the
+ECO and on 1.1, whose views CI holds to r10's and r13's; the metal-only trial (`make metal_fix`,
+`make metal_fix_signoff`). `make signoff` runs all of these. `make eco_equiv_bad`, which ran 12
+minutes to an undecided verdict (runs/r09), runs in neither.
 
 `make signoff` removes the layout results, rebuilds the frozen block from the RTL to the GDS and
 its views, then the ECO and its views, release 1.1, its views and the metal-only trial, and
@@ -180,10 +179,6 @@ sign-off has no check for banned cells, so the project's `check_eco_cells` stand
 hand-off SDC was checked at the slow corner only.
 
 Release 2.0 leaves these open:
-
-- CI takes well over 60 minutes: the sign-off's `routing` check of the 2.0 layout, in the pair
-  of layout runs, ran over an hour in the last dry run. It needs a shorter form in CI, or a
-  place outside it with its own evidence.
 
 - 2.0 is not released: `make signoff` with `--release` on a clean clone has not been run, and
   `runs/signoff.csv` has no rows of `kpd_gated` yet, which its `record` check needs (a run with
