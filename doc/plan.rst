@@ -1003,7 +1003,10 @@ Scan, hold and port registers
 Every gate must pass the clock in shift, so that every chain flop shifts. Synthesis ties the
 test pin of the gates it infers, and the floorplan hook (``flow/gated/scan_replace.tcl``) joins
 each of them to ``scan_en``, as the RTL's gates are, and stops if any gate's test pin is still
-tied. ``sg13g2_lgcp_1`` has no test pin, so it stays barred. The chains are stitched after the
+tied (FLW-915) or open (FLW-914); ``make test_gated_gate_pins`` runs the hook on three small
+netlists in ``tests/gate_pins/`` and expects it to join a tied-low pin and to stop on a tied-high
+and on an open one. With the FLW-915 stop turned into a warning in a copy of the hook, that test
+failed. ``sg13g2_lgcp_1`` has no test pin, so it stays barred. The chains are stitched after the
 first global placement as in 1.0, by the clock that the timer sees behind the gates, so each
 chain still has one clock. The spares are created later, after the first detailed placement,
 so no spare flop is on a chain. The chains are new, so the chip's scan patterns must be made

@@ -240,6 +240,17 @@ test_power_groups:
 		> $(GATED_BUILD)/bad/power/groups.log 2>&1; \
 		status=$$?; tail -1 $(GATED_BUILD)/bad/power/groups.log; test $$status -eq 2
 
+# The floorplan hook joins the tied-low test pin of each inferred gate to
+# scan_en, and stops on a gate whose test pin is still tied (FLW-915) or open
+# (FLW-914). It runs on three small netlists: one that it must mend and two on
+# which it must stop.
+.PHONY: test_gated_gate_pins
+
+test_gated_gate_pins:
+	rm -rf $(GATED_BUILD)/bad/gate_pins
+	$(KPD_ROOT)/tests/gate_pins/run.sh $(GATED_BUILD)/bad/gate_pins $(GATED_SOURCE_DIR)/scan_replace.tcl \
+		$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(OPENROAD_EXE)
+
 # Checks of the 2.0 layout by the project's own scripts: banned cells, hold
 # buffers, the spares and decap against 1.1's settings, scan shift with the
 # spare flops left out, and equivalence with the RTL through the gates

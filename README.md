@@ -99,7 +99,7 @@ hierarchy.
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file, top `kpd` |
 | `model/` | the bit-exact reference model, its tests and the case generator |
-| `tests/` | generated test cases (`cases/`), the four-state, scan shift and directed benches and their bad inputs |
+| `tests/` | generated test cases (`cases/`), the four-state, scan shift and directed benches and their bad inputs, and the small netlists on which the 2.0 floorplan hook must join or stop on a gate's test pin (`gate_pins/`) |
 | `tb/` | the self-checking testbench, `tb/README.rst` lists its runs |
 | `constraints/` | `kpd_func.sdc` and `kpd_shift.sdc` |
 | `flow/` | the layout flow: ORFS settings and our floorplan, macro, pin, grid, scan, clock and routing scripts; `flow/gated/` holds what release 2.0 adds (its settings, outline, gate test pins, spares, spare clocks and decap) |
@@ -136,7 +136,8 @@ release 1.1 (`make spares`, its GDS and views), runs its own checks (`make check
 check_views_spares`, `make spares_scan`), checks that set 1.1 hashes as in r13 (`make
 check_release_1_1`) and draws the floorplan picture. It builds release 2.0 through detailed
 routing and its GDS (`make gated_route gated_gds`) and runs its checks: macros as in 1.1, banned
-cells, hold share, spares, spare clocks, views, scan shift and equivalence. The sign-off's layout
+cells, hold share, spares, spare clocks, views, scan shift, equivalence, and the floorplan hook's
+stop on a gate's tied or open test pin (`make test_gated_gate_pins`). The sign-off's layout
 checks run on the frozen block (placement, macros, grid, routing, slack, constraints,
 crossings, structure) and on 2.0 (the same less `routing`, plus `frozen` against 1.1). Each own
 check also runs on a bad input, which must fail. It ends with a line `N passed, N failed`.
@@ -153,7 +154,7 @@ committed.
 
 A dry run of `.ci/run` on a clean clone of commit eced80c, with an empty HOME and the machine to
 itself, printed **66 passed, 0 failed** in 36 minutes (2,173 s), with at most 26.9 GB of memory
-in use (runs/r16). The frozen block's layout checks (27 minutes, most of them its `routing`
+in use (runs/r16). The step `gated_gate_pins` (5 s) was added after that run. The frozen block's layout checks (27 minutes, most of them its `routing`
 check) decide the time. The three layouts it rebuilt hash as r15's (2.0), r12's (1.1) and the
 frozen block's DEF. Left out of CI, because they take too long: the sign-off's `routing` check
 on 2.0, which rechecks six strips one after another (80 minutes in r15); its DRC, LVS,
@@ -196,9 +197,6 @@ Release 2.0 leaves these open:
   workload (21 gates).
 - The abstract's pins equal 1.1's, but its antenna figures and its edge obstructions on Metal2 to
   Metal4 differ, and the chip-level routing trial was run on 1.0's abstract only.
-- The floorplan hook's stop on a tied gate test pin has not been seen to fire; the scan shift
-  through every chain of the 2.0 netlist is what shows that every gate passes the clock in
-  shift.
 
 Release 1.1 leaves these open (runs/r11):
 
