@@ -404,7 +404,9 @@ their order, the keep-out, the 14 macros and the supply straps are 1.1's, which 
 abstract LEF has 1.1's pins, shapes and layers. It differs from 1.1's in two ways that the
 chip's tools read: the pins' antenna figures, which follow the new wiring inside, and the short
 wire pieces along the block's edges that the abstract lists as obstructions on Metal2 to
-Metal4 (718 rectangles against 643). Everything else is new: the netlist, the SPEF, the GDS,
+Metal4 (718 rectangles against 643). ``make gated_route_trial`` runs the routing trial above on
+the 2.0 abstract: the 207 pin nets routed with 0 router violations, and with one pin moved
+5 um inwards (``make test_gated_route_trial``) the trial failed with 1 violation. Everything else is new: the netlist, the SPEF, the GDS,
 the Liberty models, the scan chains and the spare list. The chip must take the whole set 2.0
 (``make views_gated``, ``build/gated/views``) and make its scan patterns again.
 

@@ -240,6 +240,18 @@ test_power_groups:
 		> $(GATED_BUILD)/bad/power/groups.log 2>&1; \
 		status=$$?; tail -1 $(GATED_BUILD)/bad/power/groups.log; test $$status -eq 2
 
+# The chip-level routing trial (flow/route_trial.mk) on the 2.0 abstract, and
+# its bad input, the same abstract with one pin moved inwards
+.PHONY: gated_route_trial test_gated_route_trial
+
+gated_route_trial:
+	$(MAKE) --no-print-directory route_trial ROUTE_TRIAL_LEF=$(VIEWS_GATED_DIR)/kpd.lef \
+		ROUTE_TRIAL_DIR=$(GATED_BUILD)/route_trial
+
+test_gated_route_trial:
+	$(MAKE) --no-print-directory test_route_trial ROUTE_TRIAL_LEF=$(VIEWS_GATED_DIR)/kpd.lef \
+		ROUTE_TRIAL_DIR=$(GATED_BUILD)/route_trial
+
 # The floorplan hook joins the tied-low test pin of each inferred gate to
 # scan_en, and stops on a gate whose test pin is still tied (FLW-915) or open
 # (FLW-914). It runs on three small netlists: one that it must mend and two on

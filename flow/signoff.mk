@@ -14,7 +14,7 @@ SIGNOFF_CHECKS = check_floorplan check_utilization check_hold_share check_views 
 	check_eco_kit check_eco_cells check_eco_macros check_eco_hold_share check_views_eco eco_scan eco_equiv \
 	check_release_1_0 check_spares check_views_spares spares_scan metal_fix_compare check_release_1_1 \
 	check_gated_macros check_gated_cells check_gated_hold_share check_gated_spares check_gated_spare_clocks \
-	check_views_gated gated_scan test_gated_gate_pins gated_equiv power_groups test_power_groups timing_summary
+	check_views_gated gated_route_trial gated_scan test_gated_gate_pins gated_equiv power_groups test_power_groups timing_summary
 
 # The sign-off reads the layout from its variable, so it follows FLOW_BUILD.
 SIGNOFF_LAYOUT = $(patsubst $(SIGNOFF_ROOT)/%,%,$(abspath $(FLOW_BUILD)))

@@ -76,8 +76,8 @@ all_steps="model cases platform function synth place route views views_bad route
   eco_macros_bad eco_hold_share eco_hold_share_bad eco_scan eco_scan_bad eco_views eco_views_bad eco_equiv
   release_1_0 release_1_0_bad spares spares_check spares_check_bad spares_views spares_views_bad spares_scan
   release_1_1 release_1_1_bad floorplan_picture floorplan_picture_bad gated gated_cells gated_hold_share
-  gated_spares gated_spare_clocks gated_views gated_views_bad gated_scan gated_gate_pins gated_equiv
-  gated_equiv_bad gated_macros gated_macros_bad gated_spare_clocks_bad gated_layout"
+  gated_spares gated_spare_clocks gated_views gated_views_bad gated_route_trial gated_route_trial_bad
+  gated_scan gated_gate_pins gated_equiv gated_equiv_bad gated_macros gated_macros_bad gated_spare_clocks_bad gated_layout"
 
 run_step() {
   case $1 in
@@ -145,6 +145,8 @@ run_step() {
     gated_views)     step gated_views make views_gated check_views_gated ;;
     gated_views_bad) step gated_views_bad make test_check_views_gated ;;
     gated_scan)      step gated_scan make gated_scan ;;
+    gated_route_trial) step gated_route_trial make gated_route_trial ;;
+    gated_route_trial_bad) step gated_route_trial_bad make test_gated_route_trial ;;
     gated_gate_pins) step gated_gate_pins make test_gated_gate_pins ;;
     gated_equiv)     step gated_equiv make gated_equiv ;;
     gated_equiv_bad) step gated_equiv_bad make test_gated_equiv ;;
@@ -197,7 +199,7 @@ else
   layout_lane=$!
   (
     lane "" gated gated_cells gated_hold_share gated_spares gated_spare_clocks gated_views gated_views_bad \
-      gated_scan gated_gate_pins gated_equiv gated_equiv_bad
+      gated_route_trial gated_route_trial_bad gated_scan gated_gate_pins gated_equiv gated_equiv_bad
     lane "gated spares" gated_macros gated_macros_bad gated_spare_clocks_bad gated_layout
   ) &
   gated_lane=$!

@@ -136,7 +136,8 @@ release 1.1 (`make spares`, its GDS and views), runs its own checks (`make check
 check_views_spares`, `make spares_scan`), checks that set 1.1 hashes as in r13 (`make
 check_release_1_1`) and draws the floorplan picture. It builds release 2.0 through detailed
 routing and its GDS (`make gated_route gated_gds`) and runs its checks: macros as in 1.1, banned
-cells, hold share, spares, spare clocks, views, scan shift, equivalence, and the floorplan hook's
+cells, hold share, spares, spare clocks, views, the routing trial on its abstract, scan shift,
+equivalence, and the floorplan hook's
 stop on a gate's tied or open test pin (`make test_gated_gate_pins`). The sign-off's layout
 checks run on the frozen block (placement, macros, grid, routing, slack, constraints,
 crossings, structure) and on 2.0 (the same less `routing`, plus `frozen` against 1.1). Each own
@@ -154,7 +155,7 @@ committed.
 
 A dry run of `.ci/run` on a clean clone of commit eced80c, with an empty HOME and the machine to
 itself, printed **66 passed, 0 failed** in 36 minutes (2,173 s), with at most 26.9 GB of memory
-in use (runs/r16). The step `gated_gate_pins` (5 s) was added after that run. The frozen block's layout checks (27 minutes, most of them its `routing`
+in use (runs/r16). The steps `gated_gate_pins` (5 s) and `gated_route_trial` with its bad input (20 s) were added after that run. The frozen block's layout checks (27 minutes, most of them its `routing`
 check) decide the time. The three layouts it rebuilt hash as r15's (2.0), r12's (1.1) and the
 frozen block's DEF. Left out of CI, because they take too long: the sign-off's `routing` check
 on 2.0, which rechecks six strips one after another (80 minutes in r15); its DRC, LVS,
@@ -196,7 +197,8 @@ Release 2.0 leaves these open:
   since only an RTL change could gate them. Three gated groups are open on every cycle of the
   workload (21 gates).
 - The abstract's pins equal 1.1's, but its antenna figures and its edge obstructions on Metal2 to
-  Metal4 differ, and the chip-level routing trial was run on 1.0's abstract only.
+  Metal4 differ. The routing trial on the 2.0 abstract routed all 207 pin nets with 0
+  violations (`make gated_route_trial`); like 1.0's, it has no power grid or crowded channel.
 
 Release 1.1 leaves these open (runs/r11):
 
