@@ -35,6 +35,24 @@ kpd_eco,setup_slack_ns,0.554566
 kpd_eco,synth_cells,122520
 kpd_eco,timed_endpoints,73816
 kpd_eco,wire_length_um,7.36667e+06
+kpd_gated,bench_lanes,2
+kpd_gated,bench_steady_end_ns,178738
+kpd_gated,bench_steady_start_ns,18113
+kpd_gated,bench_tile_cycles,2048
+kpd_gated,cell_area_um2,2.29357e+06
+kpd_gated,core_area_um2,5.51043e+06
+kpd_gated,die_area_um2,5.58307e+06
+kpd_gated,excepted_endpoints,1588
+kpd_gated,exceptions,12
+kpd_gated,hold_slack_ns,0.048332
+kpd_gated,lane_cycles_per_tile,4096
+kpd_gated,max_delays_ns,7.843
+kpd_gated,period_ns,7.843
+kpd_gated,power_mw,216.22
+kpd_gated,setup_slack_ns,0.673806
+kpd_gated,synth_cells,109852
+kpd_gated,timed_endpoints,75498
+kpd_gated,wire_length_um,7.26926e+06
 kpd_spares,bench_lanes,2
 kpd_spares,bench_steady_end_ns,178738
 kpd_spares,bench_steady_start_ns,18113
