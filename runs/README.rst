@@ -184,13 +184,23 @@ same corner. Area is standard-cell area without macros.
      -
      -
      -
+   * - r17
+     - release 2.0: whole sign-off with ``--record``, extra DRC rules, same layout as r15
+     - SIGNOFF PASS, 30 passed
+     - +0.674
+     - 0.000
+     - +0.221 (fast +0.048)
+     - 0 after detailed route
+     - 0 (main and extra rules)
+     - 2.294
 
-Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``, ``r10_release.rst``, ``r11_spares_decap.rst``, ``r12_release_1_1.rst``, ``r13_release_1_1_reference.rst``, ``r14_gated_trials.rst``, ``r15_gated_signoff.rst``, ``r16_ci_lanes.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``, ``r10_release.rst``, ``r11_spares_decap.rst``, ``r12_release_1_1.rst``, ``r13_release_1_1_reference.rst``, ``r14_gated_trials.rst``, ``r15_gated_signoff.rst``, ``r16_ci_lanes.rst``, ``r17_gated_signoff_pass.rst``.
 ``r10_views_kpd.tsv`` and ``r10_views_kpd_eco.tsv`` hold the hashes of r10's two view sets,
 written by ``scripts/compare_views.py``, which ``make check_release_1_0`` compares later builds
 with, and ``r13_views_kpd_spares.tsv`` those of set 1.1 for ``make check_release_1_1``.
 
 ``signoff.csv`` is written by ``signoff run signoff/kpd.toml --record`` (rows ``kpd``, r07) and
 ``signoff run signoff/kpd_eco.toml --record`` (rows ``kpd_eco``, from the ECO database of r09),
-``signoff run signoff/kpd_spares.toml --record`` (rows ``kpd_spares``, r11) and
+``signoff run signoff/kpd_spares.toml --record`` (rows ``kpd_spares``, r11),
+``signoff run signoff/kpd_gated.toml --record`` (rows ``kpd_gated``, r17) and
 holds the main figures that the sign-off's ``record`` check compares later runs with.

@@ -56,3 +56,7 @@ simulation, power, IR drop and ``rtl`` checks on every layout, its layout checks
 on 1.1, whose views CI holds to r10's and r13's, the metal-only trial, and ``make
 eco_equiv_bad`` (12 minutes to an undecided verdict, r09). ``make signoff`` runs all of these
 but the last.
+
+A second dry run, on a clean clone of c3a12c8 with the steps ``gated_route_trial``, its bad
+input and ``gated_gate_pins`` added, had the machine to itself and printed "69 passed, 0 failed"
+in 1,783 s (real 29 min 48 s).

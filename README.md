@@ -14,18 +14,16 @@ The floorplan of release 1.1: macros labelled, standard cells coloured by unit, 
 (rings) and spare flops (squares) marked, wiring off. `make floorplan_picture` generates the
 picture from the 1.1 layout.
 
-**Release 2.0, not yet signed off.** Release 2.0 is the same RTL with 871 clock gates that
-synthesis infers on the enables of the quiet registers, laid out anew on the updated kit as a
-drop-in for 1.1: the same die, pins, pin order, macros and supply straps, with the spare clusters
-and decap of 1.1 placed inside the flow (`flow/gated/`, `make gated_route`). Its whole sign-off
-without `--release`, with the kit's extra DRC rules, passed 30 checks, among them every goal
-(power 216.2 mW against the goal of 225 and 1.1's 253.1, setup +0.674 ns, cell area 2.294 mm2),
-DRC with the extra rules, LVS, the testbench, coverage and mutants, and printed SIGNOFF FAIL for
-one check, `record`, because `runs/signoff.csv` had no rows of `kpd_gated` yet (runs/r15). A
-run with `--record`, which writes them, was started after r15 and stopped to give the machine to
-the CI dry run, so the rows are still missing. That run, a whole run that then passes, and the
-`--release` run of `make signoff` on a clean clone are still to do, so 1.1 remains the release
-for tape-out.
+**Release 2.0, signed off in a whole run, not yet released.** Release 2.0 is the same RTL with
+871 clock gates that synthesis infers on the enables of the quiet registers, laid out anew on
+the updated kit as a drop-in for 1.1: the same die, pins, pin order, macros and supply straps,
+with the spare clusters and decap of 1.1 placed inside the flow (`flow/gated/`, `make
+gated_route`). Its whole sign-off with `--record`, without `--release`, with the kit's extra
+DRC rules, gave **SIGNOFF PASS kpd_gated: 30 passed** (runs/r17): power 216.2 mW against the
+goal of 225 and 1.1's 253.1, setup +0.674 ns, cell area 2.294 mm2, DRC with the extra rules,
+LVS, the testbench, coverage and mutants. The `--release` run inside `make signoff` on a clean
+clone has not been run with 2.0 (an attempt beside r17 ran the machine out of memory), so 1.1
+remains the release for tape-out.
 `doc/plan.rst` ("Clock gating") gives the plan and `doc/integration.rst` what changes for the
 chip.
 
@@ -83,7 +81,7 @@ release 1.1's and r15 release 2.0's, each with the extra DRC rules. The release 
 | Scan chains (`make scan`, `make eco_scan`) | 16, every chain flushes | 16 chains, 16,794 flops | the same | the same, spare flops off the chains (`make spares_scan`) | 16 chains, 16,794 flops, restitched, through the gates (`make gated_scan`) |
 | Equivalence with the RTL (`make equiv`, `make eco_equiv`) | equivalent | equivalent | equivalent | equivalent (sign-off `equiv`, `rtl`) | equivalent in two steps (`make gated_equiv`; sign-off `equiv`, `rtl`) |
 | Hand-off views read back (`make check_views`, `make check_views_eco`) | every check passes | pass | pass | pass (`make check_views_spares`) | pass (`make check_views_gated`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (r08, and r10 with `--release`) | SIGNOFF PASS, 31 passed (r09, and r10 with `--release`) | SIGNOFF PASS, 30 passed (r11) | FAIL on `record` alone, 30 passed (r15); not yet released |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (r08, and r10 with `--release`) | SIGNOFF PASS, 31 passed (r09, and r10 with `--release`) | SIGNOFF PASS, 30 passed (r11) | SIGNOFF PASS, 30 passed (r17); `--release` not yet run |
 | Spare clusters, reach (`make check_spares`) | every logic cell within 150 um | | | 121 clusters, 146.8 um, 1.15% of cell area | 118 clusters, 147.7 um, 1.17% of cell area |
 | Decap (`make check_spares`) | planned in `doc/plan.rst` | none | none | 71,803 cells, 2,227 pF | 81,676 cells, 2,605 pF |
 | Metal-only trial on a copy (`--only frozen,routing,antenna,slack,equiv`) | pass, base layers unchanged | | | pass, 15 nets rerouted | |
@@ -155,7 +153,8 @@ committed.
 
 A dry run of `.ci/run` on a clean clone of commit eced80c, with an empty HOME and the machine to
 itself, printed **66 passed, 0 failed** in 36 minutes (2,173 s), with at most 26.9 GB of memory
-in use (runs/r16). The steps `gated_gate_pins` (5 s) and `gated_route_trial` with its bad input (20 s) were added after that run. The frozen block's layout checks (27 minutes, most of them its `routing`
+in use (runs/r16). A second one, on commit c3a12c8 with the three steps added since, printed
+**69 passed, 0 failed** in 30 minutes (1,783 s). The steps `gated_gate_pins` (5 s) and `gated_route_trial` with its bad input (20 s) were added after that run. The frozen block's layout checks (27 minutes, most of them its `routing`
 check) decide the time. The three layouts it rebuilt hash as r15's (2.0), r12's (1.1) and the
 frozen block's DEF. Left out of CI, because they take too long: the sign-off's `routing` check
 on 2.0, which rechecks six strips one after another (80 minutes in r15); its DRC, LVS,
@@ -182,9 +181,9 @@ hand-off SDC was checked at the slow corner only.
 
 Release 2.0 leaves these open:
 
-- 2.0 is not released: `make signoff` with `--release` on a clean clone has not been run, and
-  `runs/signoff.csv` has no rows of `kpd_gated` yet, which its `record` check needs (a run with
-  `--record`). Until both are done, 1.1 is the release.
+- 2.0 is not released: `make signoff` with `--release` on a clean clone has not been run with
+  2.0. Alone it should take about four and a half hours; two sign-offs side by side exceed the
+  machine's memory (runs/r17). Until it passes, 1.1 is the release.
 - The spare flops of 2.0 stand by the nearest free register, median 67 um and at most 312 um
   from their cluster, and the farthest logic cell lies 351 um from a spare flop (1.1: 345 um).
   All are on `clk`. One (`spare_c047_g00`) arrives 40 ps before the gated FIFO registers within
