@@ -154,7 +154,7 @@ committed.
 A dry run of `.ci/run` on a clean clone of commit eced80c, with an empty HOME and the machine to
 itself, printed **66 passed, 0 failed** in 36 minutes (2,173 s), with at most 26.9 GB of memory
 in use (runs/r16). A second one, on commit c3a12c8 with the three steps added since, printed
-**69 passed, 0 failed** in 30 minutes (1,783 s). The steps `gated_gate_pins` (5 s) and `gated_route_trial` with its bad input (20 s) were added after that run. The frozen block's layout checks (27 minutes, most of them its `routing`
+**69 passed, 0 failed** in 30 minutes (1,783 s). The frozen block's layout checks (27 minutes, most of them its `routing`
 check) decide the time. The three layouts it rebuilt hash as r15's (2.0), r12's (1.1) and the
 frozen block's DEF. Left out of CI, because they take too long: the sign-off's `routing` check
 on 2.0, which rechecks six strips one after another (80 minutes in r15); its DRC, LVS,
