@@ -14,7 +14,7 @@ SIGNOFF_CHECKS = check_floorplan check_utilization check_hold_share check_views 
 	check_eco_kit check_eco_cells check_eco_macros check_eco_hold_share check_views_eco eco_scan eco_equiv \
 	check_release_1_0 check_spares check_views_spares spares_scan metal_fix_compare check_release_1_1 \
 	check_gated_macros check_gated_cells check_gated_hold_share check_gated_spares check_gated_spare_clocks \
-	check_views_gated gated_route_trial gated_scan test_gated_gate_pins gated_equiv power_groups test_power_groups timing_summary
+	check_views_gated check_release_2_0 gated_route_trial gated_scan test_gated_gate_pins gated_equiv power_groups test_power_groups timing_summary
 
 # The sign-off reads the layout from its variable, so it follows FLOW_BUILD.
 SIGNOFF_LAYOUT = $(patsubst $(SIGNOFF_ROOT)/%,%,$(abspath $(FLOW_BUILD)))
@@ -84,3 +84,21 @@ test_check_release_1_1:
 		> $(VIEWS_SPARES_BAD_DIR)/release/check.log; \
 		status=$$?; tail -1 $(VIEWS_SPARES_BAD_DIR)/release/check.log; \
 		test $$status -eq 1 && grep -q '^FAIL  kpd_spares.tsv:' $(VIEWS_SPARES_BAD_DIR)/release/check.log
+
+# Release 2.0 stays as it was: its views, rebuilt, must hash as in run r18,
+# the make signoff that released it. The check must fail on a copy of the set
+# with one line added to its functional constraints.
+.PHONY: check_release_2_0 test_check_release_2_0
+
+check_release_2_0:
+	$(RELEASE_1_0_CHECK) --dir $(VIEWS_GATED_DIR) --reference $(SIGNOFF_ROOT)/runs/r18_views_kpd_gated.tsv
+
+test_check_release_2_0:
+	rm -rf $(VIEWS_GATED_BAD_DIR)/release
+	$(call views_bad_copy,$(VIEWS_GATED_DIR),$(VIEWS_GATED_BAD_DIR)/release)
+	rm $(VIEWS_GATED_BAD_DIR)/release/kpd_func.sdc
+	{ cat $(VIEWS_GATED_DIR)/kpd_func.sdc; echo '# changed'; } > $(VIEWS_GATED_BAD_DIR)/release/kpd_func.sdc
+	$(RELEASE_1_0_CHECK) --dir $(VIEWS_GATED_BAD_DIR)/release --reference $(SIGNOFF_ROOT)/runs/r18_views_kpd_gated.tsv \
+		> $(VIEWS_GATED_BAD_DIR)/release/check.log; \
+		status=$$?; tail -1 $(VIEWS_GATED_BAD_DIR)/release/check.log; \
+		test $$status -eq 1 && grep -q '^FAIL  kpd_func.sdc:' $(VIEWS_GATED_BAD_DIR)/release/check.log

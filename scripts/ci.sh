@@ -76,7 +76,7 @@ all_steps="model cases platform function synth place route views views_bad route
   eco_macros_bad eco_hold_share eco_hold_share_bad eco_scan eco_scan_bad eco_views eco_views_bad eco_equiv
   release_1_0 release_1_0_bad spares spares_check spares_check_bad spares_views spares_views_bad spares_scan
   release_1_1 release_1_1_bad floorplan_picture floorplan_picture_bad gated gated_cells gated_hold_share
-  gated_spares gated_spare_clocks gated_views gated_views_bad gated_route_trial gated_route_trial_bad
+  gated_spares gated_spare_clocks gated_views gated_views_bad release_2_0 release_2_0_bad gated_route_trial gated_route_trial_bad
   gated_scan gated_gate_pins gated_equiv gated_equiv_bad gated_macros gated_macros_bad gated_spare_clocks_bad gated_layout"
 
 run_step() {
@@ -144,6 +144,8 @@ run_step() {
     gated_spare_clocks_bad) step gated_spare_clocks_bad make test_check_gated_spare_clocks ;;
     gated_views)     step gated_views make views_gated check_views_gated ;;
     gated_views_bad) step gated_views_bad make test_check_views_gated ;;
+    release_2_0)     step release_2_0 make check_release_2_0 ;;
+    release_2_0_bad) step release_2_0_bad make test_check_release_2_0 ;;
     gated_scan)      step gated_scan make gated_scan ;;
     gated_route_trial) step gated_route_trial make gated_route_trial ;;
     gated_route_trial_bad) step gated_route_trial_bad make test_gated_route_trial ;;
@@ -199,7 +201,7 @@ else
   layout_lane=$!
   (
     lane "" gated gated_cells gated_hold_share gated_spares gated_spare_clocks gated_views gated_views_bad \
-      gated_route_trial gated_route_trial_bad gated_scan gated_gate_pins gated_equiv gated_equiv_bad
+      release_2_0 release_2_0_bad gated_route_trial gated_route_trial_bad gated_scan gated_gate_pins gated_equiv gated_equiv_bad
     lane "gated spares" gated_macros gated_macros_bad gated_spare_clocks_bad gated_layout
   ) &
   gated_lane=$!
