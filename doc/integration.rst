@@ -408,9 +408,13 @@ Metal4 (718 rectangles against 643). ``make gated_route_trial`` runs the routing
 the 2.0 abstract: the 207 pin nets routed with 0 router violations, and with one pin moved
 5 um inwards (``make test_gated_route_trial``) the trial failed with 1 violation. Everything else is new: the netlist, the SPEF, the GDS,
 the Liberty models, the scan chains and the spare list. The chip must take the whole set 2.0
-(``make views_gated``, ``build/gated/views``) and make its scan patterns again.
+(``make views_gated``, ``build/gated/views``) and make its scan patterns again. Set 2.0 is the
+one that the release run r18 (``make signoff`` on commit f187bff) built and signed off; its
+hashes are in ``runs/r18_views_kpd_gated.tsv``, and ``make check_release_2_0`` holds a rebuilt
+set to them (a GDS without its write dates).
 
-Timing and power, from the whole sign-off runs r11 (1.1) and r15 (2.0):
+Timing and power, from the whole sign-off runs r11 (1.1) and r15 (2.0); the release runs r12
+and r18 gave the same figures:
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ RTL freeze
 ==========
 
 The RTL is frozen as it stands in commit 51001b8, the last commit that changed ``rtl/``. Runs
-r05 and later were made on that RTL. Release 1.0 is run r10, on commit 37423d6, and release 1.1 run r12, on commit 433168b. Release 2.0 has no release run yet. After the freeze
+r05 and later were made on that RTL. Release 1.0 is run r10, on commit 37423d6, and release 1.1 run r12, on commit 433168b. Release 2.0 is run r18, on commit f187bff. After the freeze
 an RTL change needs a reason from a report, a review or a failing test.
 
 Table
@@ -193,11 +193,22 @@ same corner. Area is standard-cell area without macros.
      - 0 after detailed route
      - 0 (main and extra rules)
      - 2.294
+   * - r18
+     - release 2.0: ``make signoff`` on a clean clone of f187bff, four sign-offs with ``--release``
+     - SIGNOFF PASS for all four (2.0: 31 passed), every own check
+     - +0.674
+     - 0.000
+     - +0.221 (fast +0.048)
+     - 0 after detailed route
+     - 0 (main rules)
+     - 2.294
 
-Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``, ``r10_release.rst``, ``r11_spares_decap.rst``, ``r12_release_1_1.rst``, ``r13_release_1_1_reference.rst``, ``r14_gated_trials.rst``, ``r15_gated_signoff.rst``, ``r16_ci_lanes.rst``, ``r17_gated_signoff_pass.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``, ``r10_release.rst``, ``r11_spares_decap.rst``, ``r12_release_1_1.rst``, ``r13_release_1_1_reference.rst``, ``r14_gated_trials.rst``, ``r15_gated_signoff.rst``, ``r16_ci_lanes.rst``, ``r17_gated_signoff_pass.rst``, ``r18_release_2_0.rst``.
 ``r10_views_kpd.tsv`` and ``r10_views_kpd_eco.tsv`` hold the hashes of r10's two view sets,
 written by ``scripts/compare_views.py``, which ``make check_release_1_0`` compares later builds
-with, and ``r13_views_kpd_spares.tsv`` those of set 1.1 for ``make check_release_1_1``.
+with, ``r13_views_kpd_spares.tsv`` those of set 1.1 for ``make check_release_1_1``, and
+``r18_views_kpd_gated.tsv`` those of set 2.0, from the release run r18, for ``make
+check_release_2_0``.
 
 ``signoff.csv`` is written by ``signoff run signoff/kpd.toml --record`` (rows ``kpd``, r07) and
 ``signoff run signoff/kpd_eco.toml --record`` (rows ``kpd_eco``, from the ECO database of r09),

@@ -14,33 +14,38 @@ The floorplan of release 1.1: macros labelled, standard cells coloured by unit, 
 (rings) and spare flops (squares) marked, wiring off. `make floorplan_picture` generates the
 picture from the 1.1 layout.
 
-**Release 2.0, signed off in a whole run, not yet released.** Release 2.0 is the same RTL with
+**Release 2.0, signed off, the current release.** Release 2.0 is the same RTL with
 871 clock gates that synthesis infers on the enables of the quiet registers, laid out anew on
 the updated kit as a drop-in for 1.1: the same die, pins, pin order, macros and supply straps,
 with the spare clusters and decap of 1.1 placed inside the flow (`flow/gated/`, `make
-gated_route`). Its whole sign-off with `--record`, without `--release`, with the kit's extra
-DRC rules, gave **SIGNOFF PASS kpd_gated: 30 passed** (runs/r17): power 216.2 mW against the
-goal of 225 and 1.1's 253.1, setup +0.674 ns, cell area 2.294 mm2, DRC with the extra rules,
-LVS, the testbench, coverage and mutants. The `--release` run inside `make signoff` on a clean
-clone has not been run with 2.0 (an attempt beside r17 ran the machine out of memory), so 1.1
-remains the release for tape-out.
+gated_route`). `make signoff` on a clean clone of commit **f187bff** rebuilt the frozen block,
+the ECO, 1.1, the metal-only trial and 2.0 with their four hand-off sets, and `signoff run
+--release` gave **SIGNOFF PASS kpd_gated: 31 passed**, with **SIGNOFF PASS** for `kpd` (30),
+`kpd_eco` (31) and `kpd_spares` (31), the trial's `--only` run passing its five checks, every own
+check passing, and the views of 1.0 and 1.1 hashing as released (runs/r18, 5 h 43 min). 2.0's
+whole sign-off with `--record` and the kit's extra DRC rules passed too (r17: 30 passed). Its
+figures: power 216.2 mW against the goal of 225 and 1.1's 253.1, setup +0.674 ns, hold +0.048
+ns (fast), cell area 2.294 mm2. Set 2.0 (`make views_gated`) belongs to the r18 run of
+`signoff/kpd_gated.toml`; `make check_release_2_0` holds a rebuilt set to its hashes
+(`runs/r18_views_kpd_gated.tsv`). The commits after f187bff add that check and change documents,
+which leaves every layout as it was.
 `doc/plan.rst` ("Clock gating") gives the plan and `doc/integration.rst` what changes for the
 chip.
 
 <img src="doc/images/kpd_floorplan_2_0.png" width="560" alt="kpd floorplan, release 2.0: macros, cells by unit, spare clusters">
 
-**Release 1.1, signed off.** `make signoff` on a clean clone of commit 433168b rebuilt the
+**Release 1.1, signed off, superseded by 2.0.** `make signoff` on a clean clone of commit 433168b rebuilt the
 frozen block, the ECO of the late kit update and release 1.1, their three hand-off sets and the
 metal-only trial, and `signoff run --release` gave **SIGNOFF PASS kpd: 30 passed**, **SIGNOFF
 PASS kpd_eco: 31 passed** and **SIGNOFF PASS kpd_spares: 31 passed**, with every own check
 passing and the trial's `--only` run passing all five of its checks (runs/r12). Release 1.1 is
 the ECO layout with 121 spare clusters and 2,227 pF of decap in its base layers
-(`eco/spares.tcl`), for tape-out on the updated kit. Its whole sign-off without `--release`,
+(`eco/spares.tcl`), for the updated kit. Its whole sign-off without `--release`,
 with the kit's extra DRC rules, passed too (r11). Set 1.1 (`make views_spares`) belongs to the
 r12 run of `signoff/kpd_spares.toml`.
 
 **Release 1.0 stands unchanged.** Its RTL, constraints, flow, ECO scripts and configurations are
-as they were, and in r12 both of its view sets rebuilt equal to r10's (`make
+as they were, and in r12 and r18 both of its view sets rebuilt equal to r10's (`make
 check_release_1_0`; a GDS is compared without its write date). Release 1.0 was `make signoff`
 on commit 37423d6 (r10). The frozen set is for the kit as installed, the ECO set and set 1.1 for
 the updated kit (`doc/integration.rst`).
@@ -56,8 +61,9 @@ and goes through the ECO flow as a patch in `eco/`. None was needed for the kit 
 ## Targets and results
 
 Each figure names its run. r08 is the frozen block's whole sign-off, r09 the ECO's, r11
-release 1.1's and r15 release 2.0's, each with the extra DRC rules. The release runs r10 (commit 37423d6) and r12
-(commit 433168b) rebuilt them and gave the same figures in every column.
+release 1.1's and r15 and r17 release 2.0's, each with the extra DRC rules. The release runs r10 (commit
+37423d6), r12 (commit 433168b) and r18 (commit f187bff, all four columns) rebuilt them and gave
+the same figures in every column.
 
 | Target (specification) | Limit | Frozen block (r08) | ECO, updated kit (r09) | 1.1, spares and decap (r11) | 2.0, clock gates (r15) |
 |---|---|---|---|---|---|
@@ -81,7 +87,7 @@ release 1.1's and r15 release 2.0's, each with the extra DRC rules. The release 
 | Scan chains (`make scan`, `make eco_scan`) | 16, every chain flushes | 16 chains, 16,794 flops | the same | the same, spare flops off the chains (`make spares_scan`) | 16 chains, 16,794 flops, restitched, through the gates (`make gated_scan`) |
 | Equivalence with the RTL (`make equiv`, `make eco_equiv`) | equivalent | equivalent | equivalent | equivalent (sign-off `equiv`, `rtl`) | equivalent in two steps (`make gated_equiv`; sign-off `equiv`, `rtl`) |
 | Hand-off views read back (`make check_views`, `make check_views_eco`) | every check passes | pass | pass | pass (`make check_views_spares`) | pass (`make check_views_gated`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (r08, and r10 with `--release`) | SIGNOFF PASS, 31 passed (r09, and r10 with `--release`) | SIGNOFF PASS, 30 passed (r11) | SIGNOFF PASS, 30 passed (r17); `--release` not yet run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (r08, and r10 and r18 with `--release`) | SIGNOFF PASS, 31 passed (r09, and r10 and r18 with `--release`) | SIGNOFF PASS, 30 passed (r11), and 31 with `--release` (r12, r18) | SIGNOFF PASS, 30 passed (r17), and 31 passed with `--release` (r18) |
 | Spare clusters, reach (`make check_spares`) | every logic cell within 150 um | | | 121 clusters, 146.8 um, 1.15% of cell area | 118 clusters, 147.7 um, 1.17% of cell area |
 | Decap (`make check_spares`) | planned in `doc/plan.rst` | none | none | 71,803 cells, 2,227 pF | 81,676 cells, 2,605 pF |
 | Metal-only trial on a copy (`--only frozen,routing,antenna,slack,equiv`) | pass, base layers unchanged | | | pass, 15 nets rerouted | |
@@ -134,7 +140,8 @@ release 1.1 (`make spares`, its GDS and views), runs its own checks (`make check
 check_views_spares`, `make spares_scan`), checks that set 1.1 hashes as in r13 (`make
 check_release_1_1`) and draws the floorplan picture. It builds release 2.0 through detailed
 routing and its GDS (`make gated_route gated_gds`) and runs its checks: macros as in 1.1, banned
-cells, hold share, spares, spare clocks, views, the routing trial on its abstract, scan shift,
+cells, hold share, spares, spare clocks, views, the hashes of set 2.0 against r18's (`make check_release_2_0`), the
+routing trial on its abstract, scan shift,
 equivalence, and the floorplan hook's
 stop on a gate's tied or open test pin (`make test_gated_gate_pins`). The sign-off's layout
 checks run on the frozen block (placement, macros, grid, routing, slack, constraints,
@@ -154,7 +161,9 @@ committed.
 A dry run of `.ci/run` on a clean clone of commit eced80c, with an empty HOME and the machine to
 itself, printed **66 passed, 0 failed** in 36 minutes (2,173 s), with at most 26.9 GB of memory
 in use (runs/r16). A second one, on commit c3a12c8 with the three steps added since, printed
-**69 passed, 0 failed** in 30 minutes (1,783 s). The frozen block's layout checks (27 minutes, most of them its `routing`
+**69 passed, 0 failed** in 30 minutes (1,783 s). The two steps of `make check_release_2_0` and
+its bad input came later and have run in no dry run, only by hand: on the views of the working folder (pass,
+13 of 13) and on the bad copy (fail, 12 of 13). The frozen block's layout checks (27 minutes, most of them its `routing`
 check) decide the time. The three layouts it rebuilt hash as r15's (2.0), r12's (1.1) and the
 frozen block's DEF. Left out of CI, because they take too long: the sign-off's `routing` check
 on 2.0, which rechecks six strips one after another (80 minutes in r15); its DRC, LVS,
@@ -168,8 +177,9 @@ its views, then the ECO and its views, release 1.1, its views and the metal-only
 release 2.0 and its views. It runs the four whole sign-offs with `--release`, one after the
 other, the trial's `--only` run and every own check, and writes the worst paths and clock
 insertion delays of each run (`make timing_summary`) and the power by group of 2.0 (`make
-power_groups`). It took 127 minutes in r12 with three sign-offs; with 2.0 it has not been run
-yet, and should take about three hours. It runs outside CI.
+power_groups`). It took 127 minutes in r12 with three sign-offs and 5 hours 43 minutes in r18
+with four; the machine must run nothing else, since two sign-offs side by side exceed its memory
+(runs/r17). It runs outside CI.
 
 ## Open items
 
@@ -181,9 +191,6 @@ hand-off SDC was checked at the slow corner only.
 
 Release 2.0 leaves these open:
 
-- 2.0 is not released: `make signoff` with `--release` on a clean clone has not been run with
-  2.0. Alone it should take about four and a half hours; two sign-offs side by side exceed the
-  machine's memory (runs/r17). Until it passes, 1.1 is the release.
 - The spare flops of 2.0 stand by the nearest free register, median 67 um and at most 312 um
   from their cluster, and the farthest logic cell lies 351 um from a spare flop (1.1: 345 um).
   All are on `clk`. One (`spare_c047_g00`) arrives 40 ps before the gated FIFO registers within
@@ -210,6 +217,6 @@ Release 1.1 leaves these open (runs/r11):
   after routing, which 1.0's flow comments warn of, was not tried.
 - The metal-only trial changes no function. Its procedure was not tried on a real functional
   fix, and a spare flop taken into a fix is not scanned.
-- CI no longer runs the sign-off's layout checks on the ECO (`make eco_layout`): the pair of
-  layout runs now checks the frozen block and 1.1, and the ECO's views are held byte for byte to
-  r10's instead.
+- CI runs the sign-off's layout checks on neither the ECO (`make eco_layout`) nor 1.1: its
+  layout runs check the frozen block and 2.0, and the views of the ECO and of 1.1 are held byte
+  for byte to r10's and r13's instead.
