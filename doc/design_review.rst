@@ -319,3 +319,104 @@ the resets and the first cycles after each reset) needed no change.
        and what changes (Liberty, netlist, SPEF, GDS, insertion delay at both corners, scan
        patterns).
      - sign-off ``frozen``; ``make check_gated_macros``; ``doc/integration.rst``
+
+Review of the done-interrupt fix
+================================
+
+The section "Done interrupts (release 2.1)" of the plan was reviewed once, before the layout work
+was taken further, from the requirements and the plan by working concrete cases through them:
+a commit and a snapshot cycle by cycle, synchronizers that resolve a cycle late, ``presetn``
+and ``rst_n`` before, at and inside the new wait, alone and together, a new request in the very
+cycle the wait ends, a write of 1 to ``IRQ_STATUS`` in the cycle its bit is set, ``IRQ_ENABLE``
+changes, a commit and a snapshot in one write, and the gate-level table against the patch, with
+the complemented flops of 2.0 traced in the netlist. Seven findings held against the first text,
+and the plan answers each. The cases not listed needed no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 34 24
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - 37
+     - The second equivalence step is not 2.0's: a new synthesis of the patched copy differs from
+       2.0's all over the block (956 clock gates against 952, 110,183 cells against 109,866),
+       so the step would compare two independent syntheses.
+     - The synthesis netlist of 2.1 is 2.0's own with the change applied
+       (``eco/irq_fix_synth.v``, ``eco/irq_fix_netlist.py``), and it is ``files.synth``.
+     - ``make irq_fix_equiv`` and its bad input; the sign-off's ``equiv`` and ``rtl``
+   * - 38
+     - The register description turns wrong for 2.1: a write right after ``COMMIT_DONE`` is now
+       accepted, the snapshot registers hold the new snapshot two to three cycles before
+       ``SNAP_DONE``, a ``presetn`` in that window leaves it with no ``SNAP_DONE``, and the
+       driver advice of finding 24 no longer applies.
+     - The plan's reset table gives these cases, and ``doc/interface.rst`` and
+       ``doc/integration.rst`` give the 2.1 rules beside 2.0's.
+     - ``make directed_irq_fix``, groups ``snapshot_ready`` and ``ready_resets``
+   * - 39
+     - The section names no test of the change, and the locked testbench polls ``CTRL`` before
+       it reads ``IRQ_STATUS``, so it passes on 2.0 and 2.1 alike.
+     - A part "Verification and hand-off": three directed groups, their bad inputs, the run on
+       the 2.1 layout netlist, the scan check, the view set, ``make signoff`` and CI.
+     - ``make directed_irq_fix``, ``make test_directed_irq_fix``, ``make
+       directed_irq_fix_netlist``
+   * - 40
+     - Both flops arrive 0.3 to 0.4 ps after the latest ``pclk`` register around them, at both
+       corners, and pass only by the 1 ps widening of 2.0's spare-clock check.
+     - Stated in the plan as a deviation, with the figures; no nearer leaf clocks registers
+       alone, and the excess changes no slack.
+     - ``build/irq_fix/reports/fix.clocks.tsv``, written by ``make irq_fix``
+   * - 41
+     - The stage times the ``func`` mode only, so the four new scan hops are never timed there.
+     - The plan says that the sign-off's ``shift`` mode times them; both ends of each hop share
+       a leaf.
+     - sign-off ``slack`` in mode ``shift``; the scan shift simulation of chain 15
+   * - 42
+     - "At most three gates" is wrong: the new paths pass four to five gates.
+     - Reworded, with the slack of the new nets.
+     - ``build/irq_fix/reports/fix.nets.tsv``
+   * - 43
+     - "Spare cells and decap" says a taken spare flop stays off the chains, which 2.1 changes.
+     - The 2.1 section states the new rule and that the scan check leaves out only the free
+       spare flops.
+     - ``make irq_fix_scan`` (chain 15 at 445 flops)
+
+The work order of 2.1 had been reviewed once before it was filed. Four of its findings concern
+this release, and each is answered here:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 34 24
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - 44
+     - A direct proof of 2.1's layout netlist against the RTL stays undecided, as 2.0's left
+       247 points open after 30 minutes, and a good and a bad run would cost CI an hour.
+     - Two steps, through the synthesis netlist of 2.1 (finding 37), whose bad input, 2.0's
+       layout netlist, must end in a definite difference.
+     - ``make irq_fix_equiv``, ``make test_irq_fix_equiv`` in CI; the sign-off's ``rtl`` and
+       ``equiv``
+   * - 45
+     - The release run does not fit four hours at the pace of r18's sign-offs.
+     - The cause of r18's longer sign-offs is looked for first, and the release run signs off
+       the frozen block, its ECO and 2.1 with ``--release``; 1.1, 2.0 and the trial are held to
+       their released hashes.
+     - the record of the release run, with the time of each part
+   * - 46
+     - The 1.1 procedure would give a spare flop the reset of an unreset or gated register, or
+       stop.
+     - The plan names the leaf and the reset net of each flop, and the stage checks their
+       drivers and stops on any other.
+     - ``make directed_irq_fix_netlist`` (``presetn`` inside the wait on the layout netlist),
+       ``make test_irq_fix_drivers``; the sign-off's ``slack`` and ``clocks``
+   * - 47
+     - The sign-off's ``record`` check fails on a configuration with no rows in
+       ``runs/signoff.csv``.
+     - The whole run with the kit's extra DRC rules is made with ``--record``, and its rows are
+       committed before the ``--release`` run.
+     - the whole run's record, then ``make signoff``

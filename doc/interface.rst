@@ -7,7 +7,8 @@ clocks are asynchronous. Everything a port sees follows from the rules below and
 arithmetic, entry formats and merge rules in ``doc/plan.rst``. The ECO of the late kit update
 changed cells and wires only, so the frozen block and the ECO have the same ports, registers and
 behaviour, as the equivalence check of each netlist with the RTL shows (``make equiv``, ``make
-eco_equiv``).
+eco_equiv``), and so do 1.1 and 2.0. Release 2.1 changes one thing a port sees: when
+``COMMIT_DONE``, ``SNAP_DONE`` and ``irq`` are set (below).
 
 Ports
 =====
@@ -193,7 +194,7 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes.
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - bit 0 ``COMMIT_DONE``, bit 1 ``SNAP_DONE``
+     - bit 0 ``COMMIT_DONE``, bit 1 ``SNAP_DONE``, set when the handshake completes (below)
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
@@ -242,7 +243,31 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes.
        since the previous snapshot
 
 "Sent" means transferred on the keypoint port. ``irq`` is 1 while any bit of
-``IRQ_STATUS & IRQ_ENABLE`` is 1, one ``pclk`` cycle after the cause. The shadow registers read
+``IRQ_STATUS & IRQ_ENABLE`` is 1, one ``pclk`` cycle after the cause.
+
+A commit or snapshot completes in ``pclk`` when the core's acknowledge is seen (edge 0 below).
+When the done bit is set depends on the release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event, in ``pclk`` edges
+     - 2.0 and earlier
+     - 2.1
+   * - ``SNAP_*`` registers hold the new snapshot
+     - from edge 0
+     - from edge 0
+   * - ``COMMIT_DONE`` or ``SNAP_DONE`` set, ``irq`` rises
+     - at edge 0
+     - at the first edge at which the busy bit reads 0, edge 3 (4 where a synchronizer resolves
+       late)
+   * - Busy bit reads 0, a new request or shadow write is accepted
+     - in a setup cycle that ends at edge 3 (4) or later
+     - in any setup cycle after ``irq`` rises
+
+So in 2.1 a driver may write the next configuration, or start the next snapshot, from its
+interrupt handler without reading ``CTRL`` first. The shadow registers read
 back what was last written. Before the first write after power-up their value is unknown, so
 software writes all of them before its first commit.
 
@@ -282,12 +307,16 @@ Where two requests meet on one register, resource or word, the outcome is fixed 
    * - Shadow write while a commit is pending
      - refused at once with ``PSLVERR``, the shadow keeps its value
    * - Shadow write or commit right after ``COMMIT_DONE``
-     - refused with ``PSLVERR``. The edge that sets ``COMMIT_DONE`` (and ``irq``) clears the
-       request, but the core's acknowledge has to fall and cross back before ``COMMIT_BUSY``
-       reads 0, so transfers whose setup cycle ends at the first or second ``pclk`` edge after
-       it are still refused (a cycle more where a synchronizer resolves late). Software that
-       acts on ``COMMIT_DONE`` or ``irq`` reads ``CTRL`` until ``COMMIT_BUSY`` is 0 before the
-       next shadow write or commit, or retries a refused write
+     - 2.0 and earlier: refused with ``PSLVERR``. The edge that sets ``COMMIT_DONE`` (and
+       ``irq``) clears the request, but the core's acknowledge has to fall and cross back before
+       ``COMMIT_BUSY`` reads 0, so transfers whose setup cycle ends at the first or second
+       ``pclk`` edge after it are still refused (a cycle more where a synchronizer resolves
+       late). Software that acts on ``COMMIT_DONE`` or ``irq`` reads ``CTRL`` until
+       ``COMMIT_BUSY`` is 0 before the next shadow write or commit, or retries a refused write.
+       2.1: accepted, since ``COMMIT_DONE`` comes once ``COMMIT_BUSY`` reads 0
+   * - Snapshot request right after ``SNAP_DONE``
+     - 2.0 and earlier: refused with ``PSLVERR`` while ``SNAP_BUSY`` still reads 1, as above.
+       2.1: accepted
    * - Commit while a commit is pending
      - refused at once with ``PSLVERR``
    * - Read of a snapshot register while a snapshot is pending
@@ -325,5 +354,15 @@ Where two requests meet on one register, resource or word, the outcome is fixed 
    * - ``presetn`` during a snapshot
      - the snapshot is withdrawn, and the snapshot registers keep their values. A new snapshot
        can start once ``SNAP_BUSY`` reads 0
+   * - ``presetn`` after the snapshot registers have loaded and before ``SNAP_DONE`` (2.1, edges
+       1 to 3)
+     - the registers keep the new snapshot and no ``SNAP_DONE`` follows, as in 2.0, where the
+       reset clears the ``SNAP_DONE`` set at edge 0
+   * - ``presetn`` after the core's commit acknowledge and before ``COMMIT_DONE`` (2.1)
+     - the commit is in effect, ``IRQ_STATUS`` is 0 after the reset and no ``COMMIT_DONE``
+       follows, as in 2.0, where the reset clears the ``COMMIT_DONE`` set at edge 0
+   * - ``rst_n`` after the core's acknowledge and before the done bit (2.1)
+     - the acknowledge falls with the reset, the busy bit follows, and the done bit is set. The
+       core is then in its reset configuration, as in 2.0
    * - APB transfer during ``presetn``
      - ``apb_pready`` stays 0 until two ``pclk`` edges after the release

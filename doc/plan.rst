@@ -1066,3 +1066,240 @@ The abstract is 1.1's: the same die, pins, pin order, keep-out, macros and suppl
 the sign-off's ``frozen`` table holds against 1.1's DEF. Everything inside changes: the netlist,
 the SPEF, the GDS, the Liberty models (arcs and insertion delay), the scan chains and the power.
 The integration notes give the figures.
+
+Done interrupts (release 2.1)
+=============================
+
+Release 2.1 is 2.0 with one functional change, made in metal only, so that 2.0's base-layer
+masks are reused. In 2.0, ``COMMIT_DONE`` and ``irq`` are set two to three ``pclk`` cycles
+before ``COMMIT_BUSY`` reads 0 (review finding 24, directed group ``done_window``), so a driver
+that writes the next configuration from its interrupt handler gets ``PSLVERR``. ``SNAP_DONE``
+has the same shape: it is set on the rising acknowledge, while ``SNAP_BUSY`` falls only after
+the acknowledge has fallen and crossed back. In 2.1 both bits, and ``irq`` with them, are set at
+the first ``pclk`` edge at which the matching busy bit reads 0. The goals are 2.0's: power at
+most 225 mW, setup slack at least +0.25 ns at the slow corner, cell area at most 2,382,000 um2.
+
+The RTL change
+--------------
+
+The change is a patch, ``eco/irq_fix.patch``, on ``kpd_apb_regs.sv``. Make applies it to a copy of
+``rtl/`` in ``build/irq_fix/rtl/`` (``make irq_fix_rtl``), and ``design_irq_fix.json`` names that
+copy for 2.1's sign-off. ``rtl/`` stays as frozen, so 1.0, the ECO, 1.1 and 2.0 rebuild unchanged.
+
+Each handshake gets one ``pclk`` flop, reset by the register file's reset. It is set by 2.0's
+done pulse (``commit_done``, ``snapshot_load``), holds while the busy bit is 1, and clears in the
+first cycle in which the busy bit is 0. That cycle sets the ``IRQ_STATUS`` bit in place of the
+old pulse:
+
+.. code-block:: systemverilog
+
+   commit_ready = commit_wait & ~commit_busy;
+   commit_wait <= commit_done | (commit_wait & commit_busy);
+
+A commit then runs as follows, counting ``pclk`` edges from the one at which 2.0 sets
+``COMMIT_DONE`` (edge 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Edge
+     - 2.0
+     - 2.1
+   * - 0
+     - ``COMMIT_DONE`` and ``irq`` set, request cleared
+     - request cleared, ``commit_wait`` set
+   * - 1 to 2 (3 where a synchronizer resolves late)
+     - ``COMMIT_BUSY`` still 1, a write refused
+     - ``COMMIT_BUSY`` still 1, nothing set
+   * - first edge after the cycle in which ``COMMIT_BUSY`` reads 0
+     - a write accepted
+     - ``COMMIT_DONE`` and ``irq`` set, ``commit_wait`` cleared; a write accepted
+
+Everything else is as in 2.0. The request still clears on the old pulse, the snapshot registers
+still load on ``snapshot_load``, so they hold the new snapshot before ``SNAP_DONE`` is set, and a
+transfer whose setup cycle comes after ``irq`` rises finds the busy bit at 0, since nothing but a
+new request sets it again.
+
+A reset inside the new wait ends as in 2.0 for every case of the reset table (``Resets``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Case
+     - 2.0
+     - 2.1
+   * - ``presetn`` before the core's acknowledge is seen
+     - no ``COMMIT_DONE`` (``SNAP_DONE``)
+     - no wait starts, no ``COMMIT_DONE`` (``SNAP_DONE``)
+   * - ``presetn`` inside the wait
+     - the bit was set at edge 0, and ``presetn`` clears it
+     - ``presetn`` clears the wait before the bit is set; ``IRQ_STATUS`` is 0 after the reset in
+       both
+   * - ``rst_n`` before the acknowledge is seen
+     - the commit is taken again, or completes, and ``COMMIT_DONE`` follows
+     - the same, with ``COMMIT_DONE`` once ``COMMIT_BUSY`` reads 0
+   * - ``rst_n`` inside the wait
+     - the bit was set at edge 0
+     - the core's acknowledge falls with ``rst_n``, the busy bit follows, and the bit is set
+
+In 2.0 a ``presetn`` inside the wait came after an ``irq`` pulse of two to three cycles, and in
+2.1 it comes before any, so ``IRQ_STATUS`` and ``irq`` are 0 after the reset in both. The
+snapshot registers load at edge 0 in both releases, but in 2.1 they hold the new snapshot two to
+three cycles before ``SNAP_DONE`` is set. A read of them in that window returns the new snapshot,
+and a ``presetn`` in it leaves the new snapshot with no ``SNAP_DONE``, as it leaves it in 2.0
+after a ``SNAP_DONE`` that the reset clears. The behaviour after ``presetn`` (``CTRL`` reads 0x3
+on the first transfer, finding 23) stays.
+
+The cells
+---------
+
+The change maps onto spare cells and 2.0's own nets as follows (names of the 2.0 database):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Handshake
+     - Spares
+     - Function
+   * - commit
+     - ``spare_c044_g00`` (``sg13g2_sdfrbp_1``), ``g06`` and ``g07`` (``nand2``), ``g08``
+       (``nor2``), ``g01`` (``inv_2``)
+     - ``commit_wait`` = nand(``_030676_``, nand(wait, ``_015317_``)), where ``_030676_`` is
+       2.0's inverted ``commit_done`` and ``_015317_`` its ``commit_busy``. The inverted ready,
+       inv(nor(wait_n, ``_015317_``)), replaces ``_030676_`` on pin B of ``_167297_``, the
+       ``nand2`` that sets ``IRQ_STATUS[0]``
+   * - snapshot
+     - ``spare_c045_g00`` (``sg13g2_sdfrbp_1``), ``g01`` and ``g02`` (``inv_2``), ``g10``
+       (``a21oi``), ``g08`` (``nor2``)
+     - busy = inv(``_015406_``), 2.0's inverted ``snapshot_busy``; ``snapshot_wait`` =
+       inv(a21oi(wait, busy, ``_015408_``)), where ``_015408_`` is ``snapshot_load``; the ready,
+       nor(wait_n, busy), replaces the buffered ``snapshot_load`` on pin B1 of ``_167275_``, the
+       ``a21o`` that sets ``IRQ_STATUS[1]``
+
+``irq`` needs no change of its own: its register takes the next state of ``IRQ_STATUS`` from the
+outputs of ``_167297_`` and ``_167275_``. The table of changes, one pin a row, is
+``eco/irq_fix.tsv``; ``eco/irq_fix.tcl`` applies it (``make irq_fix``).
+
+The handshake flags sit around (2,010, 865) um. Cluster 044 is the nearest (centre 80 um away,
+its flop 74 um), and it holds both handshakes' gates, but each cluster has one spare flop, so
+the snapshot takes the next cluster, 045 (centre 195 um away, flop 168 um), with its own gates
+beside its flop. After the change, the region keeps in cluster 044 one ``inv_2``, ``inv_4``,
+``buf_2``, ``buf_4``, ``nor2``, ``a21oi``, ``o21ai``, ``xnor2`` and ``mux2``, and in cluster 045
+one ``inv_4``, ``buf_2``, ``buf_4``, two ``nand2``, one ``nor2``, ``o21ai``, ``xnor2`` and
+``mux2``. The nearest free spare flops are then those of clusters 059 and 035, about 200 and
+230 um from the flags.
+
+Clock, reset and scan of the two flops
+--------------------------------------
+
+Every 2.0 spare flop is on ``clk``. A wait flop needs ``pclk`` and the ``pclk`` domain's
+synchronized reset, and the 1.1 procedure, which takes both from the nearest register of the
+unit, would find an unreset shadow or snapshot register there (``RESET_B`` tied) or a gated one.
+So the leaf and the reset net of each flop are named here, and the stage checks their drivers
+and stops on any other:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Flop
+     - Clock leaf (driver), loads
+     - Reset net (driver)
+     - Scan
+   * - ``spare_c044_g00`` (commit)
+     - ``clknet_leaf_19_pclk`` (``clkbuf_leaf_19_pclk``), which clocks the commit flags, 7 to 8
+     - ``net25678`` (``rebuffer25678``), the reset of the commit flags
+     - chain 15, between ``u_commit_busy_sync.data_out`` and ``commit_ack_seen``; enable
+       ``net22812``
+   * - ``spare_c045_g00`` (snapshot)
+     - ``clknet_leaf_25_pclk`` (``clkbuf_leaf_25_pclk``), which clocks snapshot registers, 7 to 8
+     - ``net25679`` (``rebuffer25679``), the reset of the snapshot flags and ``IRQ_STATUS``
+     - chain 15, between ``snap_keypoints[8]`` and ``snap_frames[10]``; enable ``net22910``
+
+The stage stops unless each leaf comes from the ``pclk`` port through buffers and inverters
+only and clocks registers only, each reset net comes through buffers and the test-mode reset
+multiplexer (its ``A0``) from ``u_apb_reset_sync.second_stage`` and reaches a handshake flag of
+``u_cfg_cdc``, and each scan enable comes from ``scan_en`` through an even number of inverters.
+It also stops if a net would exceed the fanout limit of 8, or if a flop's clock arrives outside
+the range of the ``pclk`` registers on its leaf and within 100 um (those on ``pclk`` leaves, so
+the shadow registers behind their gates are left out), widened by 1 ps as in 2.0's spare-clock
+check. That widening is a deviation from the rule that the flop arrive within the range: each
+flop is the farthest sink of its leaf (a ``buf_4``) and arrives 0.3 to 0.4 ps after the latest
+register around it at both corners (1.6859 against 1.6855 ns and 1.6924 against 1.6920 ns at the
+slow corner, 0.7724 against 0.7720 ns and 0.7735 against 0.7732 ns at the fast one). No leaf nearer
+to the flops clocks registers alone, and the excess changes no slack. Each flop joins chain 15, the
+``pclk`` chain, by metal next to the registers it sits beside, so chain 15 grows from 443 to 445
+flops and the other 15 chains keep 1,090 or 1,091. This changes the rule of "Spare cells and
+decap" for 2.1 on: a spare flop that a fix takes joins its clock's chain by metal, and the chip's
+scan patterns must be made again (for 2.1 they must anyway). The scan check leaves out only the
+free spare flops, those on 2.1's spare list (``eco/without_spare_flops.py --free``).
+
+Nets and timing
+---------------
+
+The change creates 12 nets and rewires 20 of 2.0's: the five logic nets it taps
+(``_015317_``, ``_030676_``, ``_015406_``, ``_015408_``, ``net31975``), the two ``pclk`` leaves
+and two ``clk`` leaves that the flops leave, the two reset nets, the two scan enables, the two
+scan hops (``_000191_``, ``snap_keypoints[8]``), and the tie nets of the two clusters. The new
+paths run ``pclk`` to ``pclk`` through at most five gates, two to four of them new, with a period
+of 25 ns, so they have over 20 ns of setup slack at the slow corner, and hold at the fast corner
+is set by the clock-to-output and a few hundred um of wire, about +0.2 ns like the paths around
+them. The stage times the ``func`` mode only, where ``scan_en`` is 0, so the four new scan hops
+and the two scan enables are timed by the sign-off's ``shift`` mode alone; both ends of each hop
+share a leaf. The
+design's worst setup and hold paths are elsewhere and stay as in 2.0. Only the ``clk`` leaves
+that lose a flop and the two ``pclk`` leaves that gain one change their delay, by a fraction of
+a picosecond.
+
+GDS layers
+----------
+
+No cell is added, moved or resized, so only the router's layers can change: Metal1 to Metal5
+and Via1 to Via4 (``MIN_ROUTING_LAYER`` is Metal2, and pins on Metal1 are reached through
+Via1). ``scripts/compare_gds_layers.py`` compares the GDS of 2.0 and 2.1 layer by layer and
+fails if anything else differs, and the sign-off's ``frozen`` table holds ``base_layers``,
+``ports``, ``pins``, ``pin_order`` and ``outline`` against 2.0's DEF.
+
+Equivalence
+-----------
+
+The direct proof of 2.0's layout against the RTL left 247 points open after 30 minutes (r14), so
+2.1 is proved in two steps, as 2.0 is, with a synthesis netlist of the patched copy between the
+RTL and the layout. A new synthesis of the patched copy is no good there: a two-register change
+moves synthesis's choices all over the block (956 clock gates against 952, 130 fewer
+``xnor2``), so it would be compared with 2.0's layout as two independent syntheses. The
+synthesis netlist of 2.1 is therefore 2.0's own, with the same change applied to it:
+``eco/irq_fix_synth.v`` holds the cells of the change table in synthesis's names (the flops named
+as synthesis names the new registers, with ``pclk`` and the register file's reset in place of
+their tree nets), and ``eco/irq_fix_netlist.py`` adds them and moves the same two pins. The first
+step proves the patched RTL against that netlist, with 2.0's stages of synthesis as hints; the
+second proves that netlist against the 2.1 layout netlist, which is 2.0's second step with ten
+cells more (``make irq_fix_equiv``). That netlist is ``files.synth`` of
+``signoff/kpd_irq_fix.toml``, so the sign-off's ``equiv`` proves the layout against it, and its
+``rtl`` check compares the layout with the patched copy. The bad input of the second step is
+2.0's layout netlist, which must end with a definite difference at the ``IRQ_STATUS`` bits.
+
+Verification and hand-off
+-------------------------
+
+The locked testbench polls ``CTRL`` until the busy bit is 0 before it reads ``IRQ_STATUS``, so it
+passes on 2.0 and 2.1 alike and says nothing of the new timing. The directed bench
+(``tests/directed``) gets three groups for it: ``commit_ready`` (a commit request and a shadow
+write one edge after ``irq`` are accepted, and ``CTRL`` reads 0 at the ``irq`` edge),
+``snapshot_ready`` (a snapshot request one edge after ``SNAP_DONE`` is accepted, and the snapshot
+registers hold the new values from ``SNAP_DONE`` on) and ``ready_resets`` (``presetn`` and
+``rst_n`` inside both waits, against the reset table above). A port-level monitor checks in all
+three that no ``CTRL`` read shows the busy bit at 1 while ``irq`` is high for it. The groups must
+fail on the frozen RTL and on three broken copies of the fix (``make test_directed_irq_fix``),
+pass on the patched copy (``make directed_irq_fix``), and pass on the 2.1 layout netlist (``make
+directed_irq_fix_netlist``). ``done_window`` stays, on the 2.0 RTL. The locked testbench must pass
+unchanged on the patched copy and, in the sign-off's ``gatesim``, on the 2.1 netlist.
+
+Hand-off set 2.1 is set 2.0's with the 2.1 layout: GDS, abstract LEF, Liberty and SPEF for each
+corner, netlist, SDC, the spare list less the spares taken, and the scan order
+(``scripts/scan_order.py``, read back against the netlist). Its abstract must equal 2.0's byte for
+byte. ``make signoff`` builds 2.1 and signs it off with ``--release``, and CI runs the stage, its
+checks and their bad inputs on the 2.0 database that it builds.
