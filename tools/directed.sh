@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
-# Directed simulation of kpd in Poppy: CTRL after presetn, the COMMIT_DONE window, FRAME_ERR
+# Directed simulation of kpd in Poppy, on the RTL or on one netlist
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/directed/run
 rtl_dir=${DIRECTED_RTL_DIR:-}
+netlist=
 time_limit=${DIRECTED_TIME_LIMIT:-300}
 groups="presetn_window done_window frame_err"
+group_list=
 
 fail() {
   echo "directed: FAIL ($1)"
@@ -16,22 +18,34 @@ fail() {
 # options
 while [ $# -gt 0 ]; do
   case $1 in
-    --rtl-dir|--build|--time-limit)
+    --rtl-dir|--netlist|--build|--time-limit|--groups)
       [ $# -ge 2 ] || fail "option $1 needs a value"
       case $1 in
         --rtl-dir) rtl_dir=$2 ;;
+        --netlist) netlist=$2 ;;
         --build) build=$2 ;;
         --time-limit) time_limit=$2 ;;
+        --groups) group_list=$2 ;;
       esac
       shift 2
       ;;
-    *) fail "unknown option $1, expected --rtl-dir DIR, --build DIR or --time-limit SECONDS" ;;
+    *) fail "unknown option $1, expected --rtl-dir DIR, --netlist FILE, --build DIR, --time-limit SECONDS or --groups LIST" ;;
   esac
 done
 
 case $time_limit in
   ''|*[!0-9]*|0) fail "time limit must be a whole number of seconds above 0, not '$time_limit'" ;;
 esac
+[ -z "$rtl_dir" ] || [ -z "$netlist" ] || fail "--rtl-dir and --netlist exclude each other"
+
+# groups, named as in the bench and parted by commas; each must report checks
+plusargs=()
+if [ -n "$group_list" ]; then
+  echo "$group_list" | grep -qxE '[a-z_]+(,[a-z_]+)*' \
+    || fail "groups must be names parted by commas, not '$group_list'"
+  groups=${group_list//,/ }
+  plusargs+=("+groups=$group_list")
+fi
 
 # tools and kit
 for tool in poppy python3 timeout; do
@@ -73,15 +87,21 @@ rm -f "$file_list" "$log"
   echo "$bench"
 } > "$file_list"
 
-for file in $design_files; do
-  if [ -n "$rtl_dir" ]; then
-    source_file=$(realpath -ms "$rtl_dir")/$(basename "$file")
-  else
-    source_file=$root/$file
-  fi
-  [ -f "$source_file" ] || fail "missing $source_file"
-  echo "$source_file" >> "$file_list"
-done
+# the design: the RTL files, from rtl/ or a copy, or one netlist in their place
+if [ -n "$netlist" ]; then
+  [ -f "$netlist" ] || fail "missing netlist $netlist"
+  realpath -s "$netlist" >> "$file_list"
+else
+  for file in $design_files; do
+    if [ -n "$rtl_dir" ]; then
+      source_file=$(realpath -ms "$rtl_dir")/$(basename "$file")
+    else
+      source_file=$root/$file
+    fi
+    [ -f "$source_file" ] || fail "missing $source_file"
+    echo "$source_file" >> "$file_list"
+  done
+fi
 
 # kit models, read in place
 cores=()
@@ -110,7 +130,7 @@ cd "$build" || fail "cannot enter $build"
 start=$(date +%s)
 timeout --kill-after=10 "$time_limit" \
   poppy sim -f "$file_list" --top kpd_directed_tb --threads 2 --build-threads 2 --seed 1 \
-  --cache "$build/cache" "+cases=$cases" > "$log" 2>&1
+  --cache "$build/cache" "+cases=$cases" "${plusargs[@]}" > "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 echo "run time ${seconds} s, exit status $status" >> "$log"
