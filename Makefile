@@ -8,6 +8,7 @@ include flow/eco.mk
 include flow/spares.mk
 include flow/spares_check.mk
 include flow/gated.mk
+include flow/irq_fix.mk
 include flow/picture_floorplan.mk
 include flow/route_trial.mk
 include flow/signoff.mk
@@ -68,6 +69,26 @@ directed:
 
 test_directed:
 	tests/directed/run_bad.sh
+
+# release 2.1: the done interrupts once the busy bit reads 0, on the patched RTL copy, on the
+# frozen RTL (which must fail in every group) and on a layout netlist
+DIRECTED_IRQ_FIX_GROUPS := commit_ready,snapshot_ready,ready_resets
+IRQ_FIX_NETLIST ?= $(IRQ_FIX_BUILD)/results/final/kpd.v
+DIRECTED_NETLIST_TIME_LIMIT ?= 1800
+
+.PHONY: directed_irq_fix test_directed_irq_fix directed_irq_fix_netlist
+
+directed_irq_fix: $(IRQ_FIX_RTL_STAMP)
+	tools/directed.sh --rtl-dir $(IRQ_FIX_RTL_DIR) --build build/directed/irq_fix \
+	  --groups presetn_window,$(DIRECTED_IRQ_FIX_GROUPS),frame_err
+
+test_directed_irq_fix: $(IRQ_FIX_RTL_STAMP)
+	tests/directed/run_bad_irq_fix.sh --fixed-rtl $(IRQ_FIX_RTL_DIR)
+
+# The netlist is not a prerequisite, so that this target never starts a layout.
+directed_irq_fix_netlist:
+	tools/directed.sh --netlist $(IRQ_FIX_NETLIST) --build build/directed/irq_fix_netlist \
+	  --groups $(DIRECTED_IRQ_FIX_GROUPS) --time-limit $(DIRECTED_NETLIST_TIME_LIMIT)
 
 # scan shift through every chain of the routed netlist
 scan:

@@ -16,7 +16,7 @@ module kpd_directed_tb;
   localparam int MAX_RECORDS = 64;
   localparam logic [31:0] TEST_CONTRAST = 32'h155;
   localparam realtime RESET_TIME = 100ns;
-  localparam realtime TIME_LIMIT = 1ms;
+  localparam realtime TIME_LIMIT = 2ms;
 
   // ports
   logic        clk = 1'b0;
@@ -54,9 +54,15 @@ module kpd_directed_tb;
     #3.921 clk = 1'b0;
   end
 
+  // pclk stays low while pclk_hold is set, so that a test can restart it at a phase of its choice
+  bit pclk_hold = 1'b0;
+
   initial begin
     #3.217;
-    forever #12.5 pclk = ~pclk;
+    forever begin
+      #12.5 pclk = ~pclk;
+      if (!pclk && pclk_hold) wait (!pclk_hold);
+    end
   end
 
   // checks
@@ -567,18 +573,510 @@ module kpd_directed_tb;
     expect_snapshot(3'b000, "after the clean frame that follows");
   endtask
 
+  // release 2.1: COMMIT_DONE, SNAP_DONE and irq once the matching busy bit reads 0
+  //
+  // A CTRL read returns the busy level of the cycle before its decision edge, and irq in its access
+  // cycle is the level set at that edge. So a read decided at the edge at which irq rises must
+  // already show the busy bit at 0.
+  int irq_source = -1;
+  int unsigned irq_rise_edge = 0;
+  logic irq_before = 1'b0;
+  bit requested_since_rise = 1'b0;
+  bit config_applied = 1'b0;
+
+  // irq against the busy bits, while a group watches one done bit
+  always @(posedge pclk) begin
+    // sampled after the edge has settled and before the master moves at the falling edge
+    #2;
+    if (irq_before !== 1'b1 && irq === 1'b1) begin
+      irq_rise_edge = pclk_edges;
+      requested_since_rise = 1'b0;
+    end
+    irq_before = irq;
+    if (irq_source >= 0 && apb_pready === 1'b1 && apb_paddr == ADDRESS_CTRL) begin
+      if (apb_pwrite && apb_pwdata[irq_source] && apb_pslverr === 1'b0) begin
+        requested_since_rise = 1'b1;
+      end else if (!apb_pwrite && irq === 1'b1 && !requested_since_rise) begin
+        check(apb_prdata[irq_source] === 1'b0,
+              {irq_source == 0 ? "COMMIT_BUSY" : "SNAP_BUSY", " reads 0 while irq is high"},
+              $sformatf("CTRL %08h decided at edge %0d, irq rose at edge %0d", apb_prdata, pclk_edges,
+                        irq_rise_edge));
+      end
+    end
+  end
+
+  task automatic watch_irq(int source);
+    irq_source = source;
+    write_ok(ADDRESS_IRQ_ENABLE, 32'h1 << source);
+  endtask
+
+  task automatic unwatch_irq();
+    write_ok(ADDRESS_IRQ_STATUS, 32'h3);
+    write_ok(ADDRESS_IRQ_ENABLE, 32'h0);
+    irq_source = -1;
+  endtask
+
+  // to the falling edge of pclk that follows edge number
+  task automatic wait_cycle(int unsigned number, string name);
+    check(pclk_edges < number, {"planned cycle still ahead, ", name},
+          $sformatf("at edge %0d, planned the cycle after edge %0d", pclk_edges, number));
+    while (pclk_edges < number) @(negedge pclk);
+  endtask
+
+  task automatic wait_irq(string name);
+    int waited;
+    waited = 0;
+    @(negedge pclk);
+    while (irq !== 1'b1 && waited < 4000) begin
+      @(negedge pclk);
+      waited++;
+    end
+    irq_edge = pclk_edges;
+    check(irq === 1'b1, {"irq rises, ", name}, $sformatf("irq %b after %0d pclk cycles", irq, waited));
+  endtask
+
+  // pclk restarted at one phase of clk
+  // Hold pclk low up to a clk edge and let it rise half a period later. A frame sent after this
+  // starts at the same phase of both clocks every time, so the commit acknowledge reaches pclk at
+  // the same edge counted from here, and a reset can be placed by edge count where an earlier
+  // frame showed the wait.
+  int unsigned align_edge;
+
+  task automatic align_pclk();
+    @(posedge pclk);
+    pclk_hold = 1'b1;
+    @(negedge pclk);
+    @(posedge clk);
+    pclk_hold = 1'b0;
+    align_edge = pclk_edges;
+  endtask
+
+  // rst_n for 100 ns and more, asserted at once and released after a clk edge; the pixel driver
+  // stops with it, so that no rest of a frame follows the release
+  task automatic pulse_rst_n();
+    rst_n = 1'b0;
+    stream_end = stream_index;
+    #(RESET_TIME);
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+  endtask
+
+  // first transfers after presetn, as in presetn_window, and no done bit
+  task automatic after_presetn(string name);
+    response_t response;
+    repeat (2) @(negedge pclk);
+    apb_read(ADDRESS_CTRL, response);
+    expect_read(response, 32'h3, {"first CTRL read after ", name});
+    expect_decided(response, release_edge, 3, {"first CTRL read after ", name});
+    apb_read(ADDRESS_CTRL, response);
+    expect_read(response, 32'h0, {"second CTRL read after ", name});
+    apb_read(ADDRESS_IRQ_STATUS, response);
+    expect_read(response, 32'h0, {"no done bit after ", name});
+  endtask
+
+  // both resets and the configuration, where presetn_window does not run
+  task automatic start_up();
+    group = "setup";
+    #0.5;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(RESET_TIME);
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+    wait_commit_idle("after power-up");
+    for (int i = 0; i < CONFIG_REGS; i++) write_ok(config_address(i), config_values[i]);
+  endtask
+
+  // a commit taken by a flat frame, where no group before frame_err has left one
+  task automatic apply_config();
+    group = "setup";
+    write_ok(ADDRESS_IRQ_STATUS, 32'h3);
+    commit_request();
+    send_frame(flat_beats, -1, -1, "frame that takes the configuration");
+    expect_frame_records(0, flat_records, "records of the frame that takes the configuration");
+    wait_commit_idle("configuration taken");
+    write_ok(ADDRESS_IRQ_STATUS, 32'h3);
+    config_applied = 1'b1;
+  endtask
+
+  // COMMIT_DONE once COMMIT_BUSY reads 0
+  // The first frame gives the irq edge counted from the restart of pclk, and the later frames
+  // place their transfers around that edge.
+  int unsigned done_offset;
+
+  task automatic test_commit_ready();
+    response_t response;
+    logic [31:0] ctrl;
+    group = "commit_ready";
+    write_ok(ADDRESS_IRQ_STATUS, 32'h3);
+    watch_irq(0);
+
+    // commit request in the first setup cycle after irq
+    commit_request();
+    align_pclk();
+    fork
+      send_frame(flat_beats, -1, -1, "commit after irq");
+      begin
+        wait_irq("commit after irq");
+        done_offset = irq_edge - align_edge;
+        apb_write(ADDRESS_CTRL, 32'h1, response);
+        expect_decided(response, irq_edge, 1, "commit after irq");
+        expect_error(response, 1'b0, "commit in the first setup cycle after irq accepted");
+        apb_read(ADDRESS_CTRL, response);
+        expect_read(response, 32'h1, "COMMIT_BUSY after the commit that follows irq");
+      end
+    join
+    expect_frame_records(0, flat_records, "records of the frame before the commit after irq");
+    write_ok(ADDRESS_IRQ_STATUS, 32'h1);
+
+    // that commit, taken by the next frame, or a new one where it was refused; CTRL one edge
+    // before irq, then a shadow write
+    read_value(ADDRESS_CTRL, ctrl);
+    if (ctrl[0] !== 1'b1) commit_request();
+    align_pclk();
+    fork
+      send_frame(flat_beats, -1, -1, "shadow write after irq");
+      begin
+        wait_cycle(align_edge + done_offset - 2, "CTRL read before irq");
+        apb_read(ADDRESS_CTRL, response);
+        expect_decided(response, align_edge, done_offset - 1, "CTRL read one edge before irq");
+        expect_read(response, 32'h1, "CTRL one edge before irq reads COMMIT_BUSY 1");
+        apb_write(ADDRESS_CONTRAST, TEST_CONTRAST, response);
+        expect_decided(response, irq_rise_edge, 1, "shadow write after irq");
+        expect_error(response, 1'b0, "shadow write in the first setup cycle after irq accepted");
+        apb_read(ADDRESS_CONTRAST, response);
+        expect_read(response, TEST_CONTRAST, "CONTRAST written in the first setup cycle after irq");
+      end
+    join
+    expect_frame_records(0, flat_records, "records of the frame with the shadow write after irq");
+    write_ok(ADDRESS_IRQ_STATUS, 32'h1);
+    write_ok(ADDRESS_CONTRAST, config_values[2]);
+
+    // CTRL decided at the edge at which irq rises
+    commit_request();
+    align_pclk();
+    fork
+      send_frame(flat_beats, -1, -1, "CTRL at the irq edge");
+      begin
+        wait_cycle(align_edge + done_offset - 1, "CTRL read at the irq edge");
+        apb_read(ADDRESS_CTRL, response);
+        expect_decided(response, align_edge, done_offset, "CTRL read at the irq edge");
+        check(response.data === 32'h0 && irq_rise_edge == response.decided,
+              "irq rises at the first edge at which COMMIT_BUSY reads 0",
+              $sformatf("CTRL %08h decided at edge %0d, irq rose at edge %0d", response.data,
+                        response.decided, irq_rise_edge));
+      end
+    join
+    expect_frame_records(0, flat_records, "records of the frame with CTRL at the irq edge");
+    wait_commit_idle("commit_ready");
+    config_applied = 1'b1;
+    unwatch_irq();
+  endtask
+
+  // SNAP_DONE once SNAP_BUSY reads 0
+  localparam int POLL_READS = 8;
+  int unsigned request_edge;
+  int unsigned poll_edges [POLL_READS];
+  logic [31:0] poll_values [POLL_READS];
+
+  task automatic request_snapshot();
+    response_t response;
+    @(negedge pclk);
+    apb_write(ADDRESS_CTRL, 32'h2, response);
+    check(response.error === 1'b0, $sformatf("write of %08h to %03h accepted", 32'h2, ADDRESS_CTRL),
+          $sformatf("PSLVERR %b", response.error));
+    request_edge = response.decided;
+  endtask
+
+  // a snapshot request, then reads of one register back to back from the second edge after it,
+  // or from the third with delay 1
+  task automatic poll_snapshot(logic [11:0] address, int delay);
+    response_t response;
+    request_snapshot();
+    repeat (delay) @(negedge pclk);
+    for (int i = 0; i < POLL_READS; i++) begin
+      apb_read(address, response);
+      poll_edges[i] = response.decided;
+      poll_values[i] = response.data;
+    end
+  endtask
+
+  task automatic busy_poll_case(int delay, string name);
+    poll_snapshot(ADDRESS_CTRL, delay);
+    for (int i = 0; i < POLL_READS; i++) begin
+      check(poll_values[i] === {30'd0, poll_edges[i] < irq_rise_edge, 1'b0},
+            {"SNAP_BUSY reads 1 before SNAP_DONE and 0 from it, ", name},
+            $sformatf("CTRL %08h at edge %0d after the request, SNAP_DONE at edge %0d", poll_values[i],
+                      poll_edges[i] - request_edge, irq_rise_edge - request_edge));
+    end
+    write_ok(ADDRESS_IRQ_STATUS, 32'h2);
+  endtask
+
+  task automatic register_poll_case(logic [11:0] address, logic [31:0] value, string name);
+    logic [31:0] previous;
+    read_value(address, previous);
+    if (previous === value) $fatal(1, "%s: the register would not change", name);
+    poll_snapshot(address, 0);
+    for (int i = 0; i < POLL_READS; i++) begin
+      if (poll_edges[i] >= irq_rise_edge) begin
+        check(poll_values[i] === value, "snapshot registers hold the new snapshot from SNAP_DONE on",
+              $sformatf("%s: %08h at edge %0d after the request, SNAP_DONE at edge %0d, expected %08h", name,
+                        poll_values[i], poll_edges[i] - request_edge, irq_rise_edge - request_edge, value));
+      end
+    end
+    write_ok(ADDRESS_IRQ_STATUS, 32'h2);
+  endtask
+
+  task automatic test_snapshot_ready();
+    response_t response;
+    group = "snapshot_ready";
+    write_ok(ADDRESS_IRQ_STATUS, 32'h3);
+    watch_irq(1);
+
+    // snapshot request in the first setup cycle after irq
+    write_ok(ADDRESS_CTRL, 32'h2);
+    wait_irq("snapshot after irq");
+    apb_write(ADDRESS_CTRL, 32'h2, response);
+    expect_decided(response, irq_edge, 1, "snapshot after irq");
+    expect_error(response, 1'b0, "snapshot request in the first setup cycle after irq accepted");
+    apb_read(ADDRESS_CTRL, response);
+    expect_read(response, 32'h2, "SNAP_BUSY after the snapshot that follows irq");
+    apb_write(ADDRESS_IRQ_STATUS, 32'h2, response);
+    wait_irq("second snapshot");
+    // the irq monitor checks this read
+    apb_read(ADDRESS_CTRL, response);
+    write_ok(ADDRESS_IRQ_STATUS, 32'h2);
+
+    // SNAP_BUSY read at every edge from the request on, in two runs
+    busy_poll_case(0, "CTRL at even edges");
+    busy_poll_case(1, "CTRL at odd edges");
+
+    // snapshot registers, each after a change of its value
+    commit_request();
+    send_frame(flat_beats, -1, -1, "flat frame before SNAP_FRAMES");
+    expect_frame_records(0, flat_records, "records of the flat frame before SNAP_FRAMES");
+    wait_commit_idle("snapshot_ready");
+    config_applied = 1'b1;
+    write_ok(ADDRESS_IRQ_STATUS, 32'h1);
+    register_poll_case(ADDRESS_SNAP_FRAMES, frames_sent, "SNAP_FRAMES");
+
+    send_frame(feature_beats, 0, -1, "frame without pix_tuser on beat 0 before SNAP_KEYPOINTS");
+    expect_frame_records(feature_first, feature_records, "records of the frame before SNAP_KEYPOINTS");
+    register_poll_case(ADDRESS_SNAP_KEYPOINTS, keypoints_sent, "SNAP_KEYPOINTS");
+    register_poll_case(ADDRESS_SNAP_FLAGS, 32'h0, "SNAP_FLAGS cleared by the snapshot before");
+    unwatch_irq();
+  endtask
+
+  // presetn and rst_n between the old done point and the fall of the busy bit
+  // The old done point, where 2.0 set the done bit, lies three edges before irq: the busy
+  // synchronizer passes the core's dropped acknowledge at the second edge after it, and the done
+  // bit follows at the next. A reset is asserted in the falling half of the first or the second
+  // cycle of that wait, while busy still reads 1.
+  localparam int WAIT_EDGES = 3;
+  int unsigned snapshot_offset;
+
+  task automatic commit_reset_case(bit core_reset, int unsigned cycle, string name);
+    response_t response;
+    logic [31:0] status;
+    int unsigned old_done;
+    write_ok(ADDRESS_IRQ_STATUS, 32'h3);
+    commit_request();
+    align_pclk();
+    old_done = align_edge + done_offset - WAIT_EDGES;
+    if (!core_reset) begin
+      fork
+        send_frame(flat_beats, -1, -1, name);
+        begin
+          wait_cycle(old_done + cycle - 1, name);
+          pulse_presetn();
+          after_presetn(name);
+        end
+      join
+      expect_frame_records(0, flat_records, {"records of the frame, ", name});
+      read_value(ADDRESS_IRQ_STATUS, status);
+      check(status === 32'h0, {"no COMMIT_DONE after the frame, ", name}, $sformatf("IRQ_STATUS %08h", status));
+      watch_irq(0);
+    end else begin
+      // the frame runs on its own until rst_n cuts it
+      for (int beat = 0; beat < FRAME_BEATS; beat++) stream[beat] = flat_beats[beat];
+      @(posedge clk);
+      #1;
+      stream_index = 0;
+      stream_end = FRAME_BEATS;
+      fork
+        begin
+          wait_cycle(old_done + cycle, name);
+          pulse_rst_n();
+        end
+        begin
+          wait_irq(name);
+          check(irq_edge == align_edge + done_offset, {"done bit where the busy bit falls, ", name},
+                $sformatf("irq at edge %0d after the restart of pclk, planned %0d", irq_edge - align_edge,
+                          done_offset));
+          apb_read(ADDRESS_CTRL, response);
+          expect_read(response, 32'h0, {"CTRL in the first setup cycle after irq, ", name});
+        end
+      join
+      repeat (200) @(posedge clk);
+      received.delete();
+      config_applied = 1'b0;
+      wait_commit_idle(name);
+    end
+  endtask
+
+  task automatic snapshot_reset_case(bit core_reset, int unsigned cycle, string name);
+    response_t response;
+    logic [31:0] previous;
+    logic [31:0] frames;
+    logic [31:0] snapshot_frames;
+    int unsigned old_done;
+    write_ok(ADDRESS_IRQ_STATUS, 32'h3);
+    read_value(ADDRESS_SNAP_FRAMES, previous);
+    frames = frames_sent;
+    if (previous === frames) $fatal(1, "%s: the frame count has not moved since the last snapshot", name);
+    request_snapshot();
+    old_done = request_edge + snapshot_offset - WAIT_EDGES;
+    if (!core_reset) begin
+      wait_cycle(old_done + cycle - 1, name);
+      pulse_presetn();
+      after_presetn(name);
+      watch_irq(1);
+    end else begin
+      fork
+        begin
+          wait_cycle(old_done + cycle, name);
+          pulse_rst_n();
+        end
+        begin
+          wait_irq(name);
+          check(irq_edge == request_edge + snapshot_offset, {"done bit where the busy bit falls, ", name},
+                $sformatf("irq at edge %0d after the request, planned %0d", irq_edge - request_edge,
+                          snapshot_offset));
+          apb_read(ADDRESS_CTRL, response);
+          expect_read(response, 32'h0, {"CTRL in the first setup cycle after irq, ", name});
+        end
+      join
+      config_applied = 1'b0;
+    end
+    read_value(ADDRESS_SNAP_FRAMES, snapshot_frames);
+    check(snapshot_frames === frames, {"SNAP_FRAMES holds the snapshot of the request, ", name},
+          $sformatf("%08h, expected %08h", snapshot_frames, frames));
+  endtask
+
+  task automatic test_ready_resets();
+    response_t response;
+    group = "ready_resets";
+    write_ok(ADDRESS_IRQ_STATUS, 32'h3);
+
+    // done points of a snapshot and of a commit frame
+    watch_irq(1);
+    request_snapshot();
+    wait_irq("snapshot done point");
+    snapshot_offset = irq_edge - request_edge;
+    apb_read(ADDRESS_CTRL, response);
+    expect_read(response, 32'h0, "CTRL in the first setup cycle after SNAP_DONE");
+
+    write_ok(ADDRESS_IRQ_STATUS, 32'h3);
+    watch_irq(0);
+    commit_request();
+    align_pclk();
+    fork
+      send_frame(flat_beats, -1, -1, "commit done point");
+      begin
+        wait_irq("commit done point");
+        done_offset = irq_edge - align_edge;
+        apb_read(ADDRESS_CTRL, response);
+        expect_read(response, 32'h0, "CTRL in the first setup cycle after COMMIT_DONE");
+      end
+    join
+    expect_frame_records(0, flat_records, "records of the frame of the commit done point");
+
+    // presetn in either cycle of the wait
+    watch_irq(1);
+    snapshot_reset_case(1'b0, 0, "presetn in the first cycle of the snapshot wait");
+    watch_irq(0);
+    commit_reset_case(1'b0, 0, "presetn in the first cycle of the commit wait");
+    watch_irq(1);
+    snapshot_reset_case(1'b0, 1, "presetn in the second cycle of the snapshot wait");
+    watch_irq(0);
+    commit_reset_case(1'b0, 1, "presetn in the second cycle of the commit wait");
+
+    // rst_n in the wait
+    commit_reset_case(1'b1, 0, "rst_n in the first cycle of the commit wait");
+    watch_irq(1);
+    snapshot_reset_case(1'b1, 1, "rst_n in the second cycle of the snapshot wait");
+
+    // a commit after the resets
+    write_ok(ADDRESS_IRQ_STATUS, 32'h3);
+    watch_irq(0);
+    commit_request();
+    align_pclk();
+    fork
+      send_frame(flat_beats, -1, -1, "commit after the resets");
+      begin
+        wait_irq("commit after the resets");
+        apb_read(ADDRESS_CTRL, response);
+        expect_read(response, 32'h0, "CTRL in the first setup cycle after COMMIT_DONE, after the resets");
+      end
+    join
+    expect_frame_records(0, flat_records, "records of the frame after the resets");
+    wait_commit_idle("ready_resets");
+    config_applied = 1'b1;
+    unwatch_irq();
+  endtask
+
+  // groups, run in this order
+  string group_order [6] = '{"presetn_window", "done_window", "commit_ready", "snapshot_ready",
+                             "ready_resets", "frame_err"};
+  bit selected [string];
+
+  function automatic void select_groups(string list);
+    string name;
+    bit known;
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i < list.len() && list[i] != ",") continue;
+      name = list.substr(start, i - 1);
+      start = i + 1;
+      known = 1'b0;
+      foreach (group_order[g]) if (group_order[g] == name) known = 1'b1;
+      if (!known) $fatal(1, "unknown group '%s' in +groups=%s", name, list);
+      selected[name] = 1'b1;
+    end
+  endfunction
+
   // main
   initial begin
     string directory;
+    string list;
     $timeformat(-9, 3, " ns", 12);
     directory = "tests/cases";
     void'($value$plusargs("cases=%s", directory));
     verbose = $test$plusargs("verbose");
     load_case(directory);
 
-    test_presetn_window();
-    test_done_window();
-    test_frame_error();
+    list = "presetn_window,done_window,frame_err";
+    void'($value$plusargs("groups=%s", list));
+    select_groups(list);
+
+    if (selected.exists("presetn_window")) test_presetn_window();
+    else start_up();
+    if (selected.exists("done_window")) begin
+      test_done_window();
+      config_applied = 1'b1;
+    end
+    if (selected.exists("commit_ready")) test_commit_ready();
+    if (selected.exists("snapshot_ready")) test_snapshot_ready();
+    if (selected.exists("ready_resets")) test_ready_resets();
+    if (selected.exists("frame_err")) begin
+      if (!config_applied) apply_config();
+      test_frame_error();
+    end
 
     foreach (group_checks[name]) $display("directed: %s %0d checks", name, group_checks[name]);
     if (failures == 0) $display("directed: %0d checks passed", checks);
