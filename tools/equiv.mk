@@ -52,8 +52,12 @@ equiv:
 	exit $$status
 
 # One netlist against another, both without their scan outputs: a layout
-# netlist against the synthesis netlist that it was built from
+# netlist against the synthesis netlist that it was built from. Two
+# syntheses of one RTL merge and copy registers differently, so they are
+# compared from a reset of both domains (EQUIV_MODE=reset).
 EQUIV_NETLISTS_JOB := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/equiv_netlists.yaml.in
+EQUIV_MODE ?= replace
+EQUIV_RESET_LINES = $(if $(filter reset,$(EQUIV_MODE)),reset: {rst_n: 0$(equiv_comma) presetn: 0}\nreset_cycles: 4\n)
 
 .PHONY: equiv_netlists
 
@@ -66,9 +70,10 @@ equiv_netlists:
 		|| exit 1; \
 	python3 $(KPD_ROOT)/scripts/strip_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v --top kpd --port $(EQUIV_REMOVED_PORT) \
 		|| exit 1; \
-	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" \
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e "s|@MODE@|$(EQUIV_MODE)|" \
 		-e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
 		$(EQUIV_NETLISTS_JOB) > $(EQUIV_DIR)/job.yaml; \
+	printf "$(EQUIV_RESET_LINES)" >> $(EQUIV_DIR)/job.yaml; \
 	start=$$(date +%s); \
 	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
