@@ -41,11 +41,15 @@ $(IRQ_FIX_SYNTH_NETLIST): $(GATED_SYNTH_NETLIST) $(IRQ_FIX_SYNTH_CELLS) $(ECO_SO
 	mkdir -p $(IRQ_FIX_SYNTH_DIR)
 	python3 $(ECO_SOURCE_DIR)/irq_fix_netlist.py $(GATED_SYNTH_NETLIST) $@ --cells $(IRQ_FIX_SYNTH_CELLS) $(IRQ_FIX_MOVED_PINS)
 
-# A new synthesis of the patched copy with 2.0's settings, kept for comparison
-# only: its choices differ from 2.0's all over the block
+# A new synthesis of the patched copy with 2.0's settings. Its choices differ
+# from 2.0's all over the block, so it stands apart from the layout.
 IRQ_FIX_RESYNTH_DIR := $(IRQ_FIX_BUILD)/resynth
+IRQ_FIX_RESYNTH_NETLIST := $(IRQ_FIX_RESYNTH_DIR)/kpd.v
 
-irq_fix_resynth: $(IRQ_FIX_RTL_STAMP) $(GATED_CONFIG) $(ECO_PLATFORM_STAMP)
+irq_fix_resynth: $(IRQ_FIX_RESYNTH_NETLIST)
+
+$(IRQ_FIX_RESYNTH_NETLIST): $(IRQ_FIX_RTL_STAMP) $(KPD_ROOT)/constraints/kpd_func.sdc $(SYNTH_GATED_SCRIPT) $(GATED_CONFIG) \
+		$(ECO_PLATFORM_STAMP)
 	rm -rf $(IRQ_FIX_RESYNTH_DIR)
 	mkdir -p $(IRQ_FIX_RESYNTH_DIR)
 	cd $(KPD_ROOT) && env DESIGN_NAME=kpd LANES=$(LANES) RTL_FILES="$(IRQ_FIX_RTL_FILES)" \
@@ -68,16 +72,28 @@ IRQ_FIX_DEF := $(IRQ_FIX_FINAL_DIR)/kpd.def
 IRQ_FIX_NETLIST := $(IRQ_FIX_FINAL_DIR)/kpd.v
 IRQ_FIX_GDS := $(IRQ_FIX_FINAL_DIR)/kpd.gds
 
-# Equivalence in two steps, as for 2.0: the patched RTL against the synthesis
-# netlist of 2.1, with 2.0's stages of synthesis as hints, then that netlist
-# against the layout netlist
-.PHONY: irq_fix_equiv irq_fix_equiv_synth irq_fix_equiv_layout
+# Equivalence in three steps: the patched RTL against a new synthesis of it,
+# with that synthesis's stages as hints; the new synthesis against the
+# synthesis netlist of 2.1 (2.0's with the change applied), from a reset of
+# both domains, since two syntheses merge and copy registers differently;
+# that netlist against the layout netlist. The patched RTL straight against
+# the synthesis netlist of 2.1, with 2.0's stages as hints, stays undecided
+# (irq_fix_equiv_synth, 128 points open after 1,800 s, runs/r19).
+.PHONY: irq_fix_equiv irq_fix_equiv_synth irq_fix_equiv_resynth irq_fix_equiv_joined irq_fix_equiv_layout
 
-irq_fix_equiv: irq_fix_equiv_synth irq_fix_equiv_layout
+irq_fix_equiv: irq_fix_equiv_resynth irq_fix_equiv_joined irq_fix_equiv_layout
+
+irq_fix_equiv_resynth: $(IRQ_FIX_RESYNTH_NETLIST)
+	$(MAKE) -C $(KPD_ROOT) --no-print-directory equiv EQUIV_NETLIST=$(IRQ_FIX_RESYNTH_NETLIST) RTL_FILES="$(IRQ_FIX_RTL_FILES)" \
+		EQUIV_DIR=$(shell realpath -m $(IRQ_FIX_BUILD))/equiv-resynth EQUIV_HINTS=$(IRQ_FIX_RESYNTH_DIR)/stages
 
 irq_fix_equiv_synth: $(IRQ_FIX_SYNTH_NETLIST) $(IRQ_FIX_RTL_STAMP)
 	$(MAKE) -C $(KPD_ROOT) --no-print-directory equiv EQUIV_NETLIST=$(IRQ_FIX_SYNTH_NETLIST) RTL_FILES="$(IRQ_FIX_RTL_FILES)" \
 		EQUIV_DIR=$(shell realpath -m $(IRQ_FIX_BUILD))/equiv-synth EQUIV_HINTS=$(GATED_SYNTH_DIR)/stages
+
+irq_fix_equiv_joined: $(IRQ_FIX_RESYNTH_NETLIST) $(IRQ_FIX_SYNTH_NETLIST)
+	$(MAKE) -C $(KPD_ROOT) --no-print-directory equiv_netlists EQUIV_GOLDEN=$(IRQ_FIX_RESYNTH_NETLIST) \
+		EQUIV_NETLIST=$(IRQ_FIX_SYNTH_NETLIST) EQUIV_MODE=reset EQUIV_DIR=$(shell realpath -m $(IRQ_FIX_BUILD))/equiv-joined
 
 irq_fix_equiv_layout: $(IRQ_FIX_SYNTH_NETLIST) $(IRQ_FIX_DEF)
 	$(MAKE) -C $(KPD_ROOT) --no-print-directory equiv_netlists EQUIV_GOLDEN=$(IRQ_FIX_SYNTH_NETLIST) \
@@ -157,10 +173,20 @@ test_irq_fix_drivers: $(GATED_DEF)
 	grep -q 'clknet_leaf_15_pclk also clocks' $(IRQ_FIX_BAD_DIR)/drivers/gate_leaf.log
 	grep -q 'Reset net34860 of spare_c044_g00 comes from .*, not the pclk reset synchronizer' $(IRQ_FIX_BAD_DIR)/drivers/core_reset.log
 
-# The bad input of the second step is 2.0's layout netlist, which lacks the
-# change: the check must end with a definite difference at IRQ_STATUS, not
-# undecided
-.PHONY: test_irq_fix_equiv
+# The bad inputs lack the change: 2.0's layout netlist in the third step and,
+# in a target of its own since it runs about 20 minutes, 2.0's synthesis
+# netlist in the second. Each must end with a definite difference at
+# IRQ_STATUS, not undecided.
+.PHONY: test_irq_fix_equiv test_irq_fix_equiv_joined
+
+test_irq_fix_equiv_joined: $(IRQ_FIX_RESYNTH_NETLIST) $(GATED_DEF)
+	mkdir -p $(IRQ_FIX_BAD_DIR)
+	$(MAKE) -C $(KPD_ROOT) --no-print-directory equiv_netlists EQUIV_GOLDEN=$(IRQ_FIX_RESYNTH_NETLIST) \
+		EQUIV_NETLIST=$(GATED_SYNTH_NETLIST) EQUIV_MODE=reset EQUIV_DIR=$(shell realpath -m $(IRQ_FIX_BUILD))/equiv-joined-bad \
+		> $(IRQ_FIX_BAD_DIR)/equiv_joined.log 2>&1; \
+		status=$$?; tail -3 $(IRQ_FIX_BAD_DIR)/equiv_joined.log; \
+		test $$status -ne 0 && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(IRQ_FIX_BAD_DIR)/equiv_joined.log \
+		&& grep -q 'points that differ.*u_apb_regs.irq_status' $(shell realpath -m $(IRQ_FIX_BUILD))/equiv-joined-bad/run.log
 
 test_irq_fix_equiv: $(IRQ_FIX_SYNTH_NETLIST) $(GATED_DEF)
 	mkdir -p $(IRQ_FIX_BAD_DIR)
