@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Runs every CI check, logs each under build/ci/, and ends with 'N passed, N failed'.
 #
-# The checks run in five lanes side by side. Each lane runs its steps in
+# The checks run in six lanes side by side. Each lane runs its steps in
 # order, and a step that reads another lane's results waits for that step
 # (wait_for). A step whose input step failed is not run and counts as failed.
 #
@@ -10,6 +10,7 @@
 #   checks    1.0's views and own checks, after 1.0's routing
 #   layout    the sign-off's layout checks of the frozen block, after 1.0's GDS
 #   gated     2.0 flow through routing and GDS, its checks, then its layout checks
+#   irq_fix   2.1's metal-only stage on the 2.0 database, its checks, then its layout checks
 #
 # CI_CHECKS="a b c" runs only those steps, one after the other, in that order.
 set -u
@@ -77,7 +78,10 @@ all_steps="model cases platform function synth place route views views_bad route
   release_1_0 release_1_0_bad spares spares_check spares_check_bad spares_views spares_views_bad spares_scan
   release_1_1 release_1_1_bad floorplan_picture floorplan_picture_bad gated gated_cells gated_hold_share
   gated_spares gated_spare_clocks gated_views gated_views_bad release_2_0 release_2_0_bad gated_route_trial gated_route_trial_bad
-  gated_scan gated_gate_pins gated_equiv gated_equiv_bad gated_macros gated_macros_bad gated_spare_clocks_bad gated_layout"
+  gated_scan gated_gate_pins gated_equiv gated_equiv_bad gated_macros gated_macros_bad gated_spare_clocks_bad gated_layout
+  directed_irq_fix test_directed_irq_fix irq_fix irq_fix_drivers_bad irq_fix_equiv irq_fix_equiv_bad irq_fix_scan
+  irq_fix_views irq_fix_views_bad irq_fix_abstract irq_fix_abstract_bad irq_fix_masks irq_fix_masks_bad
+  irq_fix_directed_netlist irq_fix_layout"
 
 run_step() {
   case $1 in
@@ -154,6 +158,21 @@ run_step() {
     gated_equiv_bad) step gated_equiv_bad make test_gated_equiv ;;
     gated_layout)    step gated_layout make gated_layout GATED_LAYOUT_OUT=build/signoff/ci-gated-layout \
                        GATED_LAYOUT_CHECKS=$gated_layout_checks ;;
+    directed_irq_fix) step directed_irq_fix make directed_irq_fix ;;
+    test_directed_irq_fix) step test_directed_irq_fix make test_directed_irq_fix ;;
+    irq_fix)         step irq_fix make irq_fix irq_fix_gds irq_fix_compare ;;
+    irq_fix_drivers_bad) step irq_fix_drivers_bad make test_irq_fix_drivers ;;
+    irq_fix_equiv)   step irq_fix_equiv make irq_fix_equiv ;;
+    irq_fix_equiv_bad) step irq_fix_equiv_bad make test_irq_fix_equiv ;;
+    irq_fix_scan)    step irq_fix_scan make irq_fix_scan ;;
+    irq_fix_views)   step irq_fix_views make views_irq_fix check_views_irq_fix check_irq_fix_scan_order ;;
+    irq_fix_views_bad) step irq_fix_views_bad make test_check_views_irq_fix test_check_irq_fix_scan_order ;;
+    irq_fix_abstract) step irq_fix_abstract make check_irq_fix_abstract ;;
+    irq_fix_abstract_bad) step irq_fix_abstract_bad make test_check_irq_fix_abstract ;;
+    irq_fix_masks)   step irq_fix_masks make irq_fix_masks IRQ_FIX_THREADS=4 ;;
+    irq_fix_masks_bad) step irq_fix_masks_bad make test_irq_fix_masks IRQ_FIX_THREADS=4 ;;
+    irq_fix_directed_netlist) step irq_fix_directed_netlist make directed_irq_fix_netlist ;;
+    irq_fix_layout)  step irq_fix_layout make irq_fix_layout IRQ_FIX_LAYOUT_OUT=build/signoff/ci-irq-fix-layout ;;
     *)               step "$1" false ;;
   esac
 }
@@ -194,7 +213,8 @@ else
   frozen_lane=$!
   (
     lane route views views_bad route_trial route_trial_bad early floorplan floorplan_bad utilization \
-      utilization_bad hold_share hold_share_bad xstate xstate_bad directed test_directed scan scan_bad equiv
+      utilization_bad hold_share hold_share_bad xstate xstate_bad directed test_directed directed_irq_fix \
+      test_directed_irq_fix scan scan_bad equiv
   ) &
   checks_lane=$!
   lane route layout &
@@ -203,9 +223,19 @@ else
     lane "" gated gated_cells gated_hold_share gated_spares gated_spare_clocks gated_views gated_views_bad \
       release_2_0 release_2_0_bad gated_route_trial gated_route_trial_bad gated_scan gated_gate_pins gated_equiv gated_equiv_bad
     lane "gated spares" gated_macros gated_macros_bad gated_spare_clocks_bad gated_layout
+    lane "gated irq_fix" irq_fix_layout
   ) &
   gated_lane=$!
-  wait $function_lane $frozen_lane $checks_lane $layout_lane $gated_lane
+  (
+    lane gated irq_fix
+    lane irq_fix irq_fix_masks &
+    lane irq_fix irq_fix_masks_bad &
+    lane irq_fix irq_fix_drivers_bad irq_fix_equiv irq_fix_equiv_bad irq_fix_scan irq_fix_directed_netlist
+    lane "irq_fix gated_views" irq_fix_views irq_fix_views_bad irq_fix_abstract irq_fix_abstract_bad
+    wait
+  ) &
+  irq_fix_lane=$!
+  wait $function_lane $frozen_lane $checks_lane $layout_lane $gated_lane $irq_fix_lane
 fi
 
 passed=0
