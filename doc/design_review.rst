@@ -345,8 +345,11 @@ and the plan answers each. The cases not listed needed no change.
        2.0's all over the block (956 clock gates against 952, 110,183 cells against 109,866),
        so the step would compare two independent syntheses.
      - The synthesis netlist of 2.1 is 2.0's own with the change applied
-       (``eco/irq_fix_synth.v``, ``eco/irq_fix_netlist.py``), and it is ``files.synth``.
-     - ``make irq_fix_equiv`` and its bad input; the sign-off's ``equiv`` and ``rtl``
+       (``eco/irq_fix_synth.v``, ``eco/irq_fix_netlist.py``), and it is ``files.synth``. The
+       patched RTL proves equal to the new synthesis, the new synthesis to that netlist from a
+       reset of both domains, and that netlist to the layout.
+     - ``make irq_fix_equiv``, ``make test_irq_fix_equiv``, ``make
+       test_irq_fix_equiv_joined``; the sign-off's ``equiv`` and ``rtl``
    * - 38
      - The register description turns wrong for 2.1: a write right after ``COMMIT_DONE`` is now
        accepted, the snapshot registers hold the new snapshot two to three cycles before
@@ -397,8 +400,9 @@ this release, and each is answered here:
    * - 44
      - A direct proof of 2.1's layout netlist against the RTL stays undecided, as 2.0's left
        247 points open after 30 minutes, and a good and a bad run would cost CI an hour.
-     - Two steps, through the synthesis netlist of 2.1 (finding 37), whose bad input, 2.0's
-       layout netlist, must end in a definite difference.
+     - Three steps through synthesis netlists (finding 37), three minutes in all. The bad inputs,
+       2.0's layout netlist and 2.0's synthesis netlist, end in a definite difference at
+       ``IRQ_STATUS``.
      - ``make irq_fix_equiv``, ``make test_irq_fix_equiv`` in CI; the sign-off's ``rtl`` and
        ``equiv``
    * - 45

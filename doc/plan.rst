@@ -1267,20 +1267,42 @@ Equivalence
 -----------
 
 The direct proof of 2.0's layout against the RTL left 247 points open after 30 minutes (r14), so
-2.1 is proved in two steps, as 2.0 is, with a synthesis netlist of the patched copy between the
-RTL and the layout. A new synthesis of the patched copy is no good there: a two-register change
-moves synthesis's choices all over the block (956 clock gates against 952, 130 fewer
-``xnor2``), so it would be compared with 2.0's layout as two independent syntheses. The
-synthesis netlist of 2.1 is therefore 2.0's own, with the same change applied to it:
-``eco/irq_fix_synth.v`` holds the cells of the change table in synthesis's names (the flops named
-as synthesis names the new registers, with ``pclk`` and the register file's reset in place of
-their tree nets), and ``eco/irq_fix_netlist.py`` adds them and moves the same two pins. The first
-step proves the patched RTL against that netlist, with 2.0's stages of synthesis as hints; the
-second proves that netlist against the 2.1 layout netlist, which is 2.0's second step with ten
-cells more (``make irq_fix_equiv``). That netlist is ``files.synth`` of
-``signoff/kpd_irq_fix.toml``, so the sign-off's ``equiv`` proves the layout against it, and its
-``rtl`` check compares the layout with the patched copy. The bad input of the second step is
-2.0's layout netlist, which must end with a definite difference at the ``IRQ_STATUS`` bits.
+2.1 is proved in steps through synthesis netlists, as 2.0 is. A new synthesis of the patched copy
+(``make irq_fix_resynth``) differs from 2.0's all over the block, since a two-register change
+moves synthesis's choices everywhere (956 clock gates against 952, 130 fewer ``xnor2``), and
+against the 2.1 layout, which is 2.0's layout, the checker finds 8,556 registers without a partner
+and no relation between them. So the layout is proved against a synthesis netlist of its own
+lineage: 2.0's, with the same change applied to it. ``eco/irq_fix_synth.v`` holds the cells of the
+change table in synthesis's names (the flops named as synthesis names the new registers, with
+``pclk`` and the register file's reset in place of their tree nets), and
+``eco/irq_fix_netlist.py`` adds them and moves the same two pins. ``make irq_fix_equiv`` then
+proves three steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Step
+     - Mode
+     - Bad input
+   * - The patched RTL against the new synthesis, its stages as hints
+     - any power-up
+     -
+   * - The new synthesis against 2.0's synthesis netlist with the change
+     - from a reset of both domains, since the two syntheses merge and copy registers
+       differently
+     - 2.0's synthesis netlist: a difference at ``IRQ_STATUS[0]``, ``IRQ_STATUS[1]`` and ``irq``
+   * - That netlist against the 2.1 layout netlist
+     - any power-up
+     - 2.0's layout netlist: the same three points
+
+The middle step says less than the others: it holds for every run that starts with ``rst_n`` and
+``presetn`` low together, which is how the chip starts the block. The patched RTL straight
+against 2.0's synthesis netlist with the change, with 2.0's stages as hints, stays undecided (128
+points after 30 minutes), since the change renumbers the reference's anonymous cells and 2.0's
+stages no longer guide the proof. That netlist is ``files.synth`` of ``signoff/kpd_irq_fix.toml``,
+so the sign-off's ``equiv`` proves the layout against it, and its ``rtl`` check compares the
+layout with the patched copy.
 
 Verification and hand-off
 -------------------------
