@@ -313,3 +313,19 @@ test_irq_fix_masks: $(IRQ_FIX_GDS)
 		status=$$?; cat $(IRQ_FIX_BAD_DIR)/masks.txt; \
 		test $$status -eq 1 && grep -q '^FAIL: base layers differ: .*Activ' $(IRQ_FIX_BAD_DIR)/masks.txt
 	rm $(IRQ_FIX_BAD_DIR)/kpd_moved.gds
+
+# Picture of the change (doc/images/kpd_irq_fix_2_1.png): clusters 044 and
+# 045 and the handshake flags, with the twelve new nets highlighted
+IRQ_FIX_PICTURE ?= $(KPD_ROOT)/doc/images/kpd_irq_fix_2_1.png
+IRQ_FIX_PICTURE_AREA := 1900 780 2260 930
+
+.PHONY: irq_fix_picture
+
+irq_fix_picture: $(IRQ_FIX_DEF) $(FLOW_SOURCE_DIR)/picture_irq_fix.tcl
+	mkdir -p $(IRQ_FIX_REPORTS)
+	printf 'source %s\nexit\n' $(FLOW_SOURCE_DIR)/picture_irq_fix.tcl > $(IRQ_FIX_REPORTS)/picture.tcl
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(IRQ_FIX_DEF) IMAGE_FILE=$(IRQ_FIX_PICTURE) IMAGE_AREA="$(IRQ_FIX_PICTURE_AREA)" \
+		HIGHLIGHT_NETS="$$(awk -F'\t' 'NR > 1 && $$5 == "-" { print $$6 }' $(IRQ_FIX_REPORTS)/fix.changes.tsv | sort -u)" \
+		LEF_FILES="$(VIEWS_ECO_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" \
+		openroad -gui -no_init -no_splash $(IRQ_FIX_REPORTS)/picture.tcl > $(IRQ_FIX_REPORTS)/picture.log 2>&1
+	test -s $(IRQ_FIX_PICTURE)
