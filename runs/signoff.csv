@@ -53,6 +53,24 @@ kpd_gated,setup_slack_ns,0.673806
 kpd_gated,synth_cells,109852
 kpd_gated,timed_endpoints,75498
 kpd_gated,wire_length_um,7.26926e+06
+kpd_irq_fix,bench_lanes,2
+kpd_irq_fix,bench_steady_end_ns,178738
+kpd_irq_fix,bench_steady_start_ns,18113
+kpd_irq_fix,bench_tile_cycles,2048
+kpd_irq_fix,cell_area_um2,2.29357e+06
+kpd_irq_fix,core_area_um2,5.51043e+06
+kpd_irq_fix,die_area_um2,5.58307e+06
+kpd_irq_fix,excepted_endpoints,1588
+kpd_irq_fix,exceptions,12
+kpd_irq_fix,hold_slack_ns,0.048332
+kpd_irq_fix,lane_cycles_per_tile,4096
+kpd_irq_fix,max_delays_ns,7.843
+kpd_irq_fix,period_ns,7.843
+kpd_irq_fix,power_mw,216.214
+kpd_irq_fix,setup_slack_ns,0.673806
+kpd_irq_fix,synth_cells,109864
+kpd_irq_fix,timed_endpoints,75510
+kpd_irq_fix,wire_length_um,7.27098e+06
 kpd_spares,bench_lanes,2
 kpd_spares,bench_steady_end_ns,178738
 kpd_spares,bench_steady_start_ns,18113
