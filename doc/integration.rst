@@ -469,3 +469,93 @@ remains. A flop stands by the nearest free register, median 67 um and at most 31
 cluster, and the farthest logic cell lies 351 um from a spare flop. The metal-only procedure of
 1.1 (``eco/metal_fix.tcl``) applies unchanged to a copy of the 2.0 database, but it has been
 tried on 1.1 only.
+
+From set 2.0 to set 2.1
+=======================
+
+Release 2.1 (``make irq_fix``, ``doc/plan.rst`` "Done interrupts") is 2.0 with one change of
+function, made in metal only: ``COMMIT_DONE``, ``SNAP_DONE`` and ``irq`` are set at the first
+``pclk`` edge at which the matching busy bit reads 0, two to three cycles later than in 2.0, so
+a shadow write, commit or snapshot whose setup cycle comes after ``irq`` rises is accepted. Ten
+spare cells of clusters 044 and 045 carry the change, and only wires and vias differ from 2.0.
+
+What stays
+----------
+
+The abstract LEF equals set 2.0's byte for byte (``make check_irq_fix_abstract``), so the
+die, pins, pin order, keep-out, obstructions, antenna figures and supply straps are 2.0's. No cell
+is added, moved, removed or resized, and the base layers are 2.0's: the sign-off's ``frozen``
+check holds ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` against 2.0's
+DEF, and ``scripts/compare_gds_layers.py`` finds no difference on any layer below Metal2
+(``make irq_fix_masks``).
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Change
+   * - Masks
+     - Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3 and Via4 are made again. Metal1 and every
+       layer below it, and TopMetal1, TopMetal2 and their vias, are 2.0's masks
+   * - Netlist
+     - ten spares rewired and 33 nets rerouted; the two wait flops are ``spare_c044_g00`` and
+       ``spare_c045_g00`` (Q nets ``u_apb_regs.commit_wait`` and ``u_apb_regs.snapshot_wait``)
+   * - SPEF and timing models
+     - the rerouted nets only; the worst paths of the block are 2.0's
+   * - Scan
+     - chain 15 (``pclk``) has 445 flops, two more than in 2.0; chains 0 to 14 are 2.0's. The
+       chip's patterns for chain 15 must be made again; the set holds the order
+       (``kpd_scan.tsv``)
+   * - Spare list
+     - ``kpd_spares.tsv`` less the ten spares taken
+   * - Handshake latency
+     - ``COMMIT_DONE``, ``SNAP_DONE`` and ``irq`` two to three ``pclk`` cycles later than in 2.0
+       (``doc/interface.rst``)
+
+Set 2.1 (``make views_irq_fix``, ``build/irq_fix/views``) holds the files of set 2.0 written from
+the 2.1 database, and ``kpd_scan.tsv``, the scan order (chain, position, flop, its clock net and
+whether the hop into it inverts), which ``make check_irq_fix_scan_order`` reads back against the
+netlist. Timing and power from the whole sign-off r20, beside 2.0's r17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Set 2.0 (r17)
+     - Set 2.1 (r20)
+   * - Setup slack, func, slow; hold slack, func, fast
+     - +0.674 ns; +0.048 ns
+     - +0.674 ns; +0.048 ns
+   * - Power on the workload
+     - 216.2 mW
+     - 216.2 mW
+   * - ``clk`` insertion at the registers, slow / fast (mean)
+     - 2.281 / 1.033 ns
+     - 2.281 / 1.033 ns
+   * - ``pclk`` insertion, slow / fast (mean)
+     - 1.678 / 0.762 ns
+     - 1.679 / 0.762 ns
+   * - Port skew, clock skew, clock slew
+     - 0.118 ns, 0.206 ns, 61 ps
+     - 0.118 ns, 0.206 ns, 63 ps
+   * - Wire length
+     - 7,269,259 um
+     - 7,270,981 um
+
+Set 2.1 has not yet been built and signed off by a release run, so it has no released hashes, and
+2.0 stays the set for tape-out until it has.
+
+A driver for 2.0 and 2.1
+------------------------
+
+On 2.1 the interrupt handler can write the next configuration, or start the next snapshot, at
+once. One driver serves both releases if it reads ``CTRL`` after ``COMMIT_DONE`` or ``SNAP_DONE``
+and waits until the busy bit is 0 before the next write, as 2.0 needs: on 2.1 the first read
+already returns 0, so the loop costs one read. A driver that instead retries a write refused with
+``PSLVERR`` also works on both. A driver written for 2.1 alone, which writes at once, gets
+``PSLVERR`` on 2.0. ``ID`` is the same in both releases, so the driver cannot tell them apart
+from the block itself.

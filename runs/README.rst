@@ -202,8 +202,27 @@ same corner. Area is standard-cell area without macros.
      - 0 after detailed route
      - 0 (main rules)
      - 2.294
+   * - r19
+     - release 2.1: metal-only stage on the 2.0 database (ten spares, 33 nets rerouted), its
+       checks and equivalence; ``kpd`` sign-off timed beside it
+     - stage 36 s, 0 violations; equivalent in three steps; ``kpd`` SIGNOFF PASS in 55.6 min
+     - +0.587 (stage)
+     - 0.000
+     - +0.222 (fast +0.045, stage)
+     - 0 after detailed route
+     - 
+     - 2.294
+   * - r20
+     - release 2.1: whole sign-off with ``--record``, extra DRC rules
+     - SIGNOFF PASS, 30 passed
+     - +0.674
+     - 0.000
+     - +0.221 (fast +0.048)
+     - 0 after detailed route
+     - 0 (main and extra rules)
+     - 2.294
 
-Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``, ``r10_release.rst``, ``r11_spares_decap.rst``, ``r12_release_1_1.rst``, ``r13_release_1_1_reference.rst``, ``r14_gated_trials.rst``, ``r15_gated_signoff.rst``, ``r16_ci_lanes.rst``, ``r17_gated_signoff_pass.rst``, ``r18_release_2_0.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``, ``r10_release.rst``, ``r11_spares_decap.rst``, ``r12_release_1_1.rst``, ``r13_release_1_1_reference.rst``, ``r14_gated_trials.rst``, ``r15_gated_signoff.rst``, ``r16_ci_lanes.rst``, ``r17_gated_signoff_pass.rst``, ``r18_release_2_0.rst``, ``r19_irq_fix_stage.rst``, ``r20_irq_fix_signoff_pass.rst``.
 ``r10_views_kpd.tsv`` and ``r10_views_kpd_eco.tsv`` hold the hashes of r10's two view sets,
 written by ``scripts/compare_views.py``, which ``make check_release_1_0`` compares later builds
 with, ``r13_views_kpd_spares.tsv`` those of set 1.1 for ``make check_release_1_1``, and
@@ -214,4 +233,4 @@ check_release_2_0``.
 ``signoff run signoff/kpd_eco.toml --record`` (rows ``kpd_eco``, from the ECO database of r09),
 ``signoff run signoff/kpd_spares.toml --record`` (rows ``kpd_spares``, r11),
 ``signoff run signoff/kpd_gated.toml --record`` (rows ``kpd_gated``, r17) and
-holds the main figures that the sign-off's ``record`` check compares later runs with.
+``signoff run signoff/kpd_irq_fix.toml --record`` (rows ``kpd_irq_fix``, r20), and holds the main figures that the sign-off's ``record`` check compares later runs with.

@@ -34,6 +34,21 @@ chip.
 
 <img src="doc/images/kpd_floorplan_2_0.png" width="560" alt="kpd floorplan, release 2.0: macros, cells by unit, spare clusters">
 
+**Release 2.1, signed off in a whole run, not yet released.** Release 2.1 is 2.0 with one change
+of function, made in metal only: `COMMIT_DONE`, `SNAP_DONE` and `irq` come at the first `pclk`
+edge at which the matching busy bit reads 0, so a driver may write the next configuration from
+its interrupt handler (review finding 24). The RTL change is a patch, `eco/irq_fix.patch`, that
+make applies to a copy of `rtl/`; ten spare cells of 2.0 carry it (`make irq_fix`,
+`eco/irq_fix.tsv`), and only Metal2 to Metal5 and Via1 to Via4 differ from 2.0's GDS. Its whole
+sign-off with `--record` and the kit's extra DRC rules gave **SIGNOFF PASS kpd_irq_fix: 30
+passed** (runs/r20), with 2.0's figures: power 216.2 mW, setup +0.674 ns, hold +0.048 ns (fast),
+the abstract equal to 2.0's byte for byte, chain 15 two flops longer. The `--release` run inside
+`make signoff` has not run yet, so **2.0 remains the current release**. `doc/plan.rst` ("Done
+interrupts") gives the plan, `doc/integration.rst` what changes for the chip, and runs/r19 the
+stage and its checks.
+
+<img src="doc/images/kpd_irq_fix_2_1.png" width="560" alt="release 2.1: clusters 044 and 045 with the twelve new nets highlighted">
+
 **Release 1.1, signed off, superseded by 2.0.** `make signoff` on a clean clone of commit 433168b rebuilt the
 frozen block, the ECO of the late kit update and release 1.1, their three hand-off sets and the
 metal-only trial, and `signoff run --release` gave **SIGNOFF PASS kpd: 30 passed**, **SIGNOFF
@@ -65,32 +80,32 @@ release 1.1's and r15 and r17 release 2.0's, each with the extra DRC rules. The 
 37423d6), r12 (commit 433168b) and r18 (commit f187bff, all four columns) rebuilt them and gave
 the same figures in every column.
 
-| Target (specification) | Limit | Frozen block (r08) | ECO, updated kit (r09) | 1.1, spares and decap (r11) | 2.0, clock gates (r15) |
-|---|---|---|---|---|---|
-| Throughput, lane cycles per tile (`bench`, `goals`) | at most 4,096 | 2,048 x 2 = 4,096 | 4,096 | 4,096 | 4,096 |
-| Die area, goal of the outline (`goals`) | at most 5,600,000 um2 | 5,583,070 um2 | 5,583,070 um2 | 5,583,070 um2 | 5,583,070 um2 |
-| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty (`slack`) | 7.843 ns, WNS >= 0 | +0.542 ns | +0.555 ns | +0.555 ns | +0.674 ns (goal at least +0.25) |
-| Hold at slow and fast, 50 ps uncertainty (`slack`) | WNS >= 0 | +0.182 ns, +0.052 ns | +0.209 ns, +0.063 ns | +0.210 ns, +0.063 ns | +0.221 ns, +0.048 ns |
-| Setup in `shift` (`slack`) | met | +6.097 ns | +5.985 ns | +5.984 ns | +6.103 ns |
-| Clock skew, port skew, clock slew (`clocks`) | port registers within 300 ps; slew 150 ps | 0.195 ns, 0.084 ns, 64 ps | 0.231 ns, 0.095 ns, 67 ps | 0.845 ns (14 spare flops, see below), 0.094 ns, 88 ps | 0.206 ns, 0.118 ns, 61 ps |
-| Router violations, antennas, DRC, LVS | none | 0, 0, 0 (main and extra rules), clean | 0, 0, 0 (main and extra rules), clean | 0, 0, 0 (main and extra rules, M1.b included), clean | 0, 0, 0 (main and extra rules), clean |
-| Static IR drop (`ir`) | 2% per rail | 0.14% | 0.14% | 0.15% | 0.22% |
-| Power on the workload (`power`) | ECO at most 260 mW (goal) | 248 mW | 252 mW | 253 mW (goal at most 254) | 216 mW (goal at most 225) |
-| Cell area (`placement`) | ECO at most 2,413,000 um2 (goal) | 2.298 mm2 | 2.354 mm2 | 2.381 mm2 (goal at most 2.382) | 2.294 mm2 (goal at most 2.382) |
-| Banned cells of the kit update | none in the ECO | 27,308 (before the update) | 0 (`make check_eco_cells`) | 0 (`make check_spares`) | 0 (`make check_gated_cells`) |
-| Hold buffers, no delay cells | under 2% of cell area | 0.39% (1,213) | 0.47% (1,214) (`make check_eco_hold_share`) | the same 1,214 | 0.49% (1,231) (`make check_gated_hold_share`) |
-| Macros, pins, outline as frozen | unchanged | | unchanged (`frozen`, `make check_eco_macros`) | unchanged, and every ECO cell in place (`frozen`) | as 1.1 (`frozen` against 1.1, `make check_gated_macros`) |
-| Coverage (`coverage`) | 90% of lines and branches | 99.8%, 99.4% | 99.8%, 99.4% | 99.8%, 99.4% | 99.8%, 99.4% |
-| Mutants caught (`mutants`) | 85% of all, 70% of control | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Starting utilization (`make check_utilization`) | 62% | 61.9% | same outline | same outline | 1.1's outline |
-| Macro clock advance (plan, flow report) | about 0.8 ns at slow | 0.813 ns slow, 0.346 ns fast | | | |
-| Scan chains (`make scan`, `make eco_scan`) | 16, every chain flushes | 16 chains, 16,794 flops | the same | the same, spare flops off the chains (`make spares_scan`) | 16 chains, 16,794 flops, restitched, through the gates (`make gated_scan`) |
-| Equivalence with the RTL (`make equiv`, `make eco_equiv`) | equivalent | equivalent | equivalent | equivalent (sign-off `equiv`, `rtl`) | equivalent in two steps (`make gated_equiv`; sign-off `equiv`, `rtl`) |
-| Hand-off views read back (`make check_views`, `make check_views_eco`) | every check passes | pass | pass | pass (`make check_views_spares`) | pass (`make check_views_gated`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (r08, and r10 and r18 with `--release`) | SIGNOFF PASS, 31 passed (r09, and r10 and r18 with `--release`) | SIGNOFF PASS, 30 passed (r11), and 31 with `--release` (r12, r18) | SIGNOFF PASS, 30 passed (r17), and 31 passed with `--release` (r18) |
-| Spare clusters, reach (`make check_spares`) | every logic cell within 150 um | | | 121 clusters, 146.8 um, 1.15% of cell area | 118 clusters, 147.7 um, 1.17% of cell area |
-| Decap (`make check_spares`) | planned in `doc/plan.rst` | none | none | 71,803 cells, 2,227 pF | 81,676 cells, 2,605 pF |
-| Metal-only trial on a copy (`--only frozen,routing,antenna,slack,equiv`) | pass, base layers unchanged | | | pass, 15 nets rerouted | |
+| Target (specification) | Limit | Frozen block (r08) | ECO, updated kit (r09) | 1.1, spares and decap (r11) | 2.0, clock gates (r15) | 2.1, done interrupts (r20) |
+|---|---|---|---|---|---|---|
+| Throughput, lane cycles per tile (`bench`, `goals`) | at most 4,096 | 2,048 x 2 = 4,096 | 4,096 | 4,096 | 4,096 | 4,096 |
+| Die area, goal of the outline (`goals`) | at most 5,600,000 um2 | 5,583,070 um2 | 5,583,070 um2 | 5,583,070 um2 | 5,583,070 um2 | 5,583,070 um2 |
+| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty (`slack`) | 7.843 ns, WNS >= 0 | +0.542 ns | +0.555 ns | +0.555 ns | +0.674 ns (goal at least +0.25) | +0.674 ns (goal at least +0.25) |
+| Hold at slow and fast, 50 ps uncertainty (`slack`) | WNS >= 0 | +0.182 ns, +0.052 ns | +0.209 ns, +0.063 ns | +0.210 ns, +0.063 ns | +0.221 ns, +0.048 ns | +0.221 ns, +0.048 ns |
+| Setup in `shift` (`slack`) | met | +6.097 ns | +5.985 ns | +5.984 ns | +6.103 ns | +6.102 ns |
+| Clock skew, port skew, clock slew (`clocks`) | port registers within 300 ps; slew 150 ps | 0.195 ns, 0.084 ns, 64 ps | 0.231 ns, 0.095 ns, 67 ps | 0.845 ns (14 spare flops, see below), 0.094 ns, 88 ps | 0.206 ns, 0.118 ns, 61 ps | 0.206 ns, 0.118 ns, 63 ps |
+| Router violations, antennas, DRC, LVS | none | 0, 0, 0 (main and extra rules), clean | 0, 0, 0 (main and extra rules), clean | 0, 0, 0 (main and extra rules, M1.b included), clean | 0, 0, 0 (main and extra rules), clean | 0, 0, 0 (main and extra rules), clean |
+| Static IR drop (`ir`) | 2% per rail | 0.14% | 0.14% | 0.15% | 0.22% | 0.22% |
+| Power on the workload (`power`) | ECO at most 260 mW (goal) | 248 mW | 252 mW | 253 mW (goal at most 254) | 216 mW (goal at most 225) | 216 mW (goal at most 225) |
+| Cell area (`placement`) | ECO at most 2,413,000 um2 (goal) | 2.298 mm2 | 2.354 mm2 | 2.381 mm2 (goal at most 2.382) | 2.294 mm2 (goal at most 2.382) | 2.294 mm2 (goal at most 2.382) |
+| Banned cells of the kit update | none in the ECO | 27,308 (before the update) | 0 (`make check_eco_cells`) | 0 (`make check_spares`) | 0 (`make check_gated_cells`) | 0, no cell added |
+| Hold buffers, no delay cells | under 2% of cell area | 0.39% (1,213) | 0.47% (1,214) (`make check_eco_hold_share`) | the same 1,214 | 0.49% (1,231) (`make check_gated_hold_share`) | the same 1,231 |
+| Macros, pins, outline as frozen | unchanged | | unchanged (`frozen`, `make check_eco_macros`) | unchanged, and every ECO cell in place (`frozen`) | as 1.1 (`frozen` against 1.1, `make check_gated_macros`) | base layers, pins and outline as 2.0 (`frozen` against 2.0); masks Metal2 to Metal5 and Via1 to Via4 only (`make irq_fix_masks`) |
+| Coverage (`coverage`) | 90% of lines and branches | 99.8%, 99.4% | 99.8%, 99.4% | 99.8%, 99.4% | 99.8%, 99.4% | 99.8%, 99.4% |
+| Mutants caught (`mutants`) | 85% of all, 70% of control | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Starting utilization (`make check_utilization`) | 62% | 61.9% | same outline | same outline | 1.1's outline | 2.0's outline |
+| Macro clock advance (plan, flow report) | about 0.8 ns at slow | 0.813 ns slow, 0.346 ns fast | | | |  |
+| Scan chains (`make scan`, `make eco_scan`) | 16, every chain flushes | 16 chains, 16,794 flops | the same | the same, spare flops off the chains (`make spares_scan`) | 16 chains, 16,794 flops, restitched, through the gates (`make gated_scan`) | 16 chains, 16,796 flops, the two wait flops on chain 15 (`make irq_fix_scan`) |
+| Equivalence with the RTL (`make equiv`, `make eco_equiv`) | equivalent | equivalent | equivalent | equivalent (sign-off `equiv`, `rtl`) | equivalent in two steps (`make gated_equiv`; sign-off `equiv`, `rtl`) | equivalent in three steps (`make irq_fix_equiv`; sign-off `equiv`, `rtl`) |
+| Hand-off views read back (`make check_views`, `make check_views_eco`) | every check passes | pass | pass | pass (`make check_views_spares`) | pass (`make check_views_gated`) | pass (`make check_views_irq_fix`), abstract equal to 2.0's |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (r08, and r10 and r18 with `--release`) | SIGNOFF PASS, 31 passed (r09, and r10 and r18 with `--release`) | SIGNOFF PASS, 30 passed (r11), and 31 with `--release` (r12, r18) | SIGNOFF PASS, 30 passed (r17), and 31 passed with `--release` (r18) | SIGNOFF PASS, 30 passed (r20); `--release` not yet run |
+| Spare clusters, reach (`make check_spares`) | every logic cell within 150 um | | | 121 clusters, 146.8 um, 1.15% of cell area | 118 clusters, 147.7 um, 1.17% of cell area | 118 clusters, 10 spares taken (clusters 044 and 045) |
+| Decap (`make check_spares`) | planned in `doc/plan.rst` | none | none | 71,803 cells, 2,227 pF | 81,676 cells, 2,605 pF | 2.0's |
+| Metal-only trial on a copy (`--only frozen,routing,antenna,slack,equiv`) | pass, base layers unchanged | | | pass, 15 nets rerouted | | the change itself: pass, 33 nets rerouted (`frozen`, `routing`, `antenna`, `slack`, `equiv` in r20) |
 
 The own scripts of both ran in r10 after the sign-offs: for the frozen block scan, xstate,
 equivalence, views, floorplan, utilization and hold share, and for the ECO the kit copy, banned
@@ -108,9 +123,9 @@ hierarchy.
 | `constraints/` | `kpd_func.sdc` and `kpd_shift.sdc` |
 | `flow/` | the layout flow: ORFS settings and our floorplan, macro, pin, grid, scan, clock and routing scripts; `flow/gated/` holds what release 2.0 adds (its settings, outline, gate test pins, spares, spare clocks and decap) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, see `tools/README.rst` |
-| `signoff/` | the sign-off configurations of the frozen block (`kpd.toml`), the ECO (`kpd_eco.toml`), release 1.1 (`kpd_spares.toml`) and its metal-only trial (`kpd_spares_trial.toml`), release 2.0 (`kpd_gated.toml`), the locked limits, and `pending` |
-| `eco/` | the late kit update (the script that writes the updated kit, the ECO script and their checks), and release 1.1 (the spare planner, the spare and decap stage, the metal-only procedure and its trial, their checks) |
-| `scripts/` | the project's own checks (floorplan, utilization, hold share, scan flop count, view hashes, spare clocks), the timing summary, the power report by group and gate, the floorplan picture, the routing trial's top and CI |
+| `signoff/` | the sign-off configurations of the frozen block (`kpd.toml`), the ECO (`kpd_eco.toml`), release 1.1 (`kpd_spares.toml`) and its metal-only trial (`kpd_spares_trial.toml`), release 2.0 (`kpd_gated.toml`), release 2.1 (`kpd_irq_fix.toml`, with `design_irq_fix.json` at the top naming the patched RTL copy), the locked limits, and `pending` |
+| `eco/` | the late kit update (the script that writes the updated kit, the ECO script and their checks), release 1.1 (the spare planner, the spare and decap stage, the metal-only procedure and its trial, their checks), and release 2.1 (the RTL patch, the change table and its stage, the change in synthesis's names) |
+| `scripts/` | the project's own checks (floorplan, utilization, hold share, scan flop count, view hashes, spare clocks, scan order, GDS layers), the timing summary, the power report by group and gate, the floorplan picture, the routing trial's top and CI |
 | `doc/` | `plan.rst` (the specification), `interface.rst` (ports and registers), `integration.rst`, `design_review.rst` |
 | `runs/` | the table of runs and a record of each that decided something |
 
@@ -143,14 +158,19 @@ routing and its GDS (`make gated_route gated_gds`) and runs its checks: macros a
 cells, hold share, spares, spare clocks, views, the hashes of set 2.0 against r18's (`make check_release_2_0`), the
 routing trial on its abstract, scan shift,
 equivalence, and the floorplan hook's
-stop on a gate's tied or open test pin (`make test_gated_gate_pins`). The sign-off's layout
+stop on a gate's tied or open test pin (`make test_gated_gate_pins`). It builds release 2.1 on the
+2.0 database (`make irq_fix irq_fix_gds`) and runs its checks: the stage's stop on a wrong leaf
+or reset, the three-step equivalence, scan shift, the view set with its scan order, the abstract
+against 2.0's, the masks that differ from 2.0, the directed groups on the patched RTL, on the
+frozen RTL (which must fail) and on the 2.1 layout netlist. The sign-off's layout
 checks run on the frozen block (placement, macros, grid, routing, slack, constraints,
-crossings, structure) and on 2.0 (the same less `routing`, plus `frozen` against 1.1). Each own
+crossings, structure), on 2.0 (the same less `routing`, plus `frozen` against 1.1) and on 2.1
+(`frozen` against 2.0, slack, crossings, structure, equiv). Each own
 check also runs on a bad input, which must fail. It ends with a line `N passed, N failed`.
 
-`scripts/ci.sh` runs these steps in five lanes side by side: the RTL checks; the frozen block,
-the ECO and 1.1 with their checks; 1.0's views and checks; the frozen block's layout checks; and
-2.0 with its checks and layout checks. A step that reads another lane's results waits for them,
+`scripts/ci.sh` runs these steps in six lanes side by side: the RTL checks; the frozen block,
+the ECO and 1.1 with their checks; 1.0's views and checks; the frozen block's layout checks;
+2.0 with its checks and layout checks; and 2.1 with its checks. A step that reads another lane's results waits for them,
 and counts as failed if they failed. `CI_CHECKS="step ..."` runs chosen steps one after another.
 Single steps: `make synth`, `make place`, `make route`, `make gds`, `make views`, `make eco`,
 `make eco_gds`, `make views_eco`, `make spares`, `make views_spares`, `make metal_fix`, `make
@@ -173,21 +193,49 @@ ECO and on 1.1, whose views CI holds to r10's and r13's; the metal-only trial (`
 minutes to an undecided verdict (runs/r09), runs in neither.
 
 `make signoff` removes the layout results, rebuilds the frozen block from the RTL to the GDS and
-its views, then the ECO and its views, release 1.1, its views and the metal-only trial, and
-release 2.0 and its views. It runs the four whole sign-offs with `--release`, one after the
-other, the trial's `--only` run and every own check, and writes the worst paths and clock
-insertion delays of each run (`make timing_summary`) and the power by group of 2.0 (`make
-power_groups`). It took 127 minutes in r12 with three sign-offs and 5 hours 43 minutes in r18
-with four; the machine must run nothing else, since two sign-offs side by side exceed its memory
-(runs/r17). It runs outside CI.
+its views, then the ECO and its views, release 1.1, its views and the metal-only trial, release
+2.0 and its views, and release 2.1 and its views. It runs three sign-offs with `--release`, one
+after the other: the frozen block and its ECO, which the specification's sign-off names, and the
+newest release, 2.1. 1.1, 2.0 and the trial are held to the runs that signed them off instead:
+their views to r13's and r18's hashes and the trial's DEF to r12's and r18's (`make
+check_trial_def`); their whole sign-offs stay targets of their own (`make spares_signoff_run`,
+`make gated_signoff_run`, `make metal_fix_signoff`), for when their inputs change. This keeps the
+run near four hours at the present pace of the sign-off (runs/r19). It then runs every own
+check and writes the worst paths and clock insertion delays of each run (`make timing_summary`)
+and the power by group of 2.1 (`make power_groups`). It took 127 minutes in r12 with three
+sign-offs and 5 hours 43 minutes in r18 with four; the machine must run nothing else, since two
+sign-offs side by side exceed its memory (runs/r17). It runs outside CI.
 
 ## Open items
 
-`signoff/pending` is empty. The sign-off does not check metal density, since the layout has
+`signoff/pending` holds one row of the project's own, below; no sign-off check is open. The
+sign-off does not check metal density, since the layout has
 filler cells and no metal fill, and the `rtl` check rests on random cycles for about 2,620 of
 its 54,752 compare points (the horizontal filters' products), as runs/r08 and r09 say. The
 sign-off has no check for banned cells, so the project's `check_eco_cells` stands in. The
 hand-off SDC was checked at the slow corner only.
+
+Release 2.1 leaves these open:
+
+- **The release run.** 2.1 passed its whole sign-off (r20), but `make signoff` with `--release`
+  on a clean clone has not run, so 2.1 is not released and 2.0 stays the release. Its `record`
+  rows are committed (runs/signoff.csv), as the release run needs.
+- **Sign-off time.** r18's sign-offs took about twice r12's with the same inputs. A check run
+  alone takes r08's time, and the cores are as fast as before, so the time goes to concurrency
+  inside a whole run at `-j 8` (5.8 core-hours for the frozen block); the added work lies in the
+  sign-off command, outside the project (runs/r19). Whether more cores bring the runs back near
+  r12's time was not measured, so the release run is budgeted at about 4.5 hours.
+- **Equivalence.** The three steps of `make irq_fix_equiv` pass, but the middle one (the new
+  synthesis against 2.0's synthesis netlist with the change) holds only from a reset of both
+  domains, and the straight proof of the patched RTL against that netlist stays undecided (128
+  points after 30 minutes), the row in `signoff/pending`.
+- **Spare flop clocks.** Both wait flops arrive 0.3 to 0.4 ps after the latest `pclk` register
+  around them, at both corners, and pass by the 1 ps widening of 2.0's spare-clock check, not by
+  the plain rule (plan, finding 40).
+- **Directed simulation.** The directed groups place their resets by the done point, which they
+  take from the design (three `pclk` edges before `irq`), and a synchronizer that resolves a
+  cycle late is not simulated.
+- **Scan patterns.** Chain 15 changes, so the chip's patterns for it must be made again.
 
 Release 2.0 leaves these open:
 
@@ -215,8 +263,9 @@ Release 1.1 leaves these open (runs/r11):
   farthest logic cell lies 345 um from a spare flop.
 - Decap inserted before detailed routing passed M1.b and every other DRC rule. Decap placed
   after routing, which 1.0's flow comments warn of, was not tried.
-- The metal-only trial changes no function. Its procedure was not tried on a real functional
-  fix, and a spare flop taken into a fix is not scanned.
+- The metal-only trial changes no function, and its procedure leaves a spare flop taken into a
+  fix off the chains. Release 2.1 is the first real functional fix; it uses its own stage and
+  stitches its flops into chain 15.
 - CI runs the sign-off's layout checks on neither the ECO (`make eco_layout`) nor 1.1: its
   layout runs check the frozen block and 2.0, and the views of the ECO and of 1.1 are held byte
   for byte to r10's and r13's instead.
