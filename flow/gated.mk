@@ -50,16 +50,12 @@ GATED_CLOCK_REPORT = env PLATFORM_DIR=$(ECO_PLATFORM) SDC_FILE=$(KPD_ROOT)/const
 	SLOW_LIB_FILES="$(ECO_SLOW_LIBS)" FAST_LIB_FILES="$(ECO_FAST_LIBS)"
 GATED_WRITE_DEF = $(OPENROAD_EXE) -no_init -exit $(FLOW_SOURCE_DIR)/write_def.tcl
 
-.PHONY: gated_synth gated_floorplan gated_place gated_cts gated_global_route gated_route gated_gds
-
-gated_synth: $(GATED_SYNTH_NETLIST)
-
-$(GATED_SYNTH_NETLIST): $(RTL_FILES) $(KPD_ROOT)/constraints/kpd_func.sdc $(SYNTH_GATED_SCRIPT) $(GATED_CONFIG) \
-		$(ECO_PLATFORM_STAMP)
-	rm -rf $(GATED_SYNTH_DIR)
-	mkdir -p $(GATED_SYNTH_DIR)
-	cd $(KPD_ROOT) && env DESIGN_NAME=kpd LANES=$(LANES) RTL_FILES="$(RTL_FILES)" \
-		SYNTH_OUT_DIR=$(GATED_SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+# Synthesis with 2.0's settings of the files $(1) into the folder $(2)
+define gated_synthesis
+rm -rf $(2)
+	mkdir -p $(2)
+	cd $(KPD_ROOT) && env DESIGN_NAME=kpd LANES=$(LANES) RTL_FILES="$(1)" \
+		SYNTH_OUT_DIR=$(2) SYNTH_THREADS=$(SYNTH_THREADS) \
 		SYNTH_LIBERTY="$(ECO_SLOW_LIBS)" \
 		SYNTH_LEF="$(VIEWS_ECO_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" \
 		SYNTH_DONT_USE="$(GATED_SYNTH_DONT_USE)" \
@@ -69,8 +65,17 @@ $(GATED_SYNTH_NETLIST): $(RTL_FILES) $(KPD_ROOT)/constraints/kpd_func.sdc $(SYNT
 		SYNTH_CLOCK_GATE_REGISTERS="$(call gated_setting,KPD_CLOCK_GATE_REGISTERS)" \
 		SYNTH_CLOCK_GATE_EXCEPT="$(call gated_setting,KPD_CLOCK_GATE_EXCEPT)" \
 		SYNTH_SDC=$(KPD_ROOT)/constraints/kpd_func.sdc SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
-		$(SYNTH_GATED_CMD) > $(GATED_SYNTH_DIR)/kpd.log 2>&1 || (tail -20 $(GATED_SYNTH_DIR)/kpd.log; exit 1)
-	cat $(GATED_SYNTH_DIR)/kpd.count.txt
+		$(SYNTH_GATED_CMD) > $(2)/kpd.log 2>&1 || (tail -20 $(2)/kpd.log; exit 1)
+	cat $(2)/kpd.count.txt
+endef
+
+.PHONY: gated_synth gated_floorplan gated_place gated_cts gated_global_route gated_route gated_gds
+
+gated_synth: $(GATED_SYNTH_NETLIST)
+
+$(GATED_SYNTH_NETLIST): $(RTL_FILES) $(KPD_ROOT)/constraints/kpd_func.sdc $(SYNTH_GATED_SCRIPT) $(GATED_CONFIG) \
+		$(ECO_PLATFORM_STAMP)
+	$(call gated_synthesis,$(RTL_FILES),$(GATED_SYNTH_DIR))
 	rm -rf $(GATED_ORFS_RESULTS)
 	mkdir -p $(GATED_ORFS_RESULTS)
 	cp $(GATED_SYNTH_NETLIST) $(GATED_ORFS_RESULTS)/1_2_yosys.v

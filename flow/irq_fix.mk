@@ -50,20 +50,7 @@ irq_fix_resynth: $(IRQ_FIX_RESYNTH_NETLIST)
 
 $(IRQ_FIX_RESYNTH_NETLIST): $(IRQ_FIX_RTL_STAMP) $(KPD_ROOT)/constraints/kpd_func.sdc $(SYNTH_GATED_SCRIPT) $(GATED_CONFIG) \
 		$(ECO_PLATFORM_STAMP)
-	rm -rf $(IRQ_FIX_RESYNTH_DIR)
-	mkdir -p $(IRQ_FIX_RESYNTH_DIR)
-	cd $(KPD_ROOT) && env DESIGN_NAME=kpd LANES=$(LANES) RTL_FILES="$(IRQ_FIX_RTL_FILES)" \
-		SYNTH_OUT_DIR=$(IRQ_FIX_RESYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
-		SYNTH_LIBERTY="$(ECO_SLOW_LIBS)" \
-		SYNTH_LEF="$(VIEWS_ECO_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" \
-		SYNTH_DONT_USE="$(GATED_SYNTH_DONT_USE)" \
-		SYNTH_CLOCK_GATE=$(GATED_CLOCK_GATE) \
-		SYNTH_CLOCK_GATE_MIN_BITS="$(call gated_setting,KPD_CLOCK_GATE_MIN_BITS)" \
-		SYNTH_CLOCK_GATE_MAX_BITS="$(call gated_setting,KPD_CLOCK_GATE_MAX_BITS)" \
-		SYNTH_CLOCK_GATE_REGISTERS="$(call gated_setting,KPD_CLOCK_GATE_REGISTERS)" \
-		SYNTH_CLOCK_GATE_EXCEPT="$(call gated_setting,KPD_CLOCK_GATE_EXCEPT)" \
-		SYNTH_SDC=$(KPD_ROOT)/constraints/kpd_func.sdc SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
-		$(SYNTH_GATED_CMD) > $(IRQ_FIX_RESYNTH_DIR)/kpd.log 2>&1 || (tail -20 $(IRQ_FIX_RESYNTH_DIR)/kpd.log; exit 1)
+	$(call gated_synthesis,$(IRQ_FIX_RTL_FILES),$(IRQ_FIX_RESYNTH_DIR))
 	cat $(IRQ_FIX_RESYNTH_DIR)/kpd.count.txt $(GATED_SYNTH_DIR)/kpd.count.txt
 
 # The layout of 2.1: 2.0's routed database with spares rewired by metal
