@@ -181,10 +181,13 @@ committed.
 A dry run of `.ci/run` on a clean clone of commit eced80c, with an empty HOME and the machine to
 itself, printed **66 passed, 0 failed** in 36 minutes (2,173 s), with at most 26.9 GB of memory
 in use (runs/r16). A second one, on commit c3a12c8 with the three steps added since, printed
-**69 passed, 0 failed** in 30 minutes (1,783 s). The two steps of `make check_release_2_0` and
-its bad input came later and have run in no dry run, only by hand: on the views of the working folder (pass,
-13 of 13) and on the bad copy (fail, 12 of 13). The frozen block's layout checks (27 minutes, most of them its `routing`
-check) decide the time. The three layouts it rebuilt hash as r15's (2.0), r12's (1.1) and the
+**69 passed, 0 failed** in 30 minutes (1,783 s). The third, on commit c2c3d85 with the two steps
+of `make check_release_2_0` and the seventeen of 2.1 added, printed **86 passed, 0 failed** in
+41 minutes (2,475 s), with at most 27.3 GB in use (runs/r21). The only change to the flow after
+it (commit 4c7b816) folds 2.0's synthesis recipe and that of the patched copy into one, with the
+same commands (compared with `make -n`). The frozen block's layout checks (26 minutes, most of
+them its `routing` check) decide the time; 2.1's masks and their bad input take 15 and 16
+minutes beside them. The three layouts it rebuilt hash as r15's (2.0), r12's (1.1) and the
 frozen block's DEF. Left out of CI, because they take too long: the sign-off's `routing` check
 on 2.0, which rechecks six strips one after another (80 minutes in r15); its DRC, LVS,
 gate-level simulation, power, IR drop and `rtl` checks on every layout; its layout checks on the
