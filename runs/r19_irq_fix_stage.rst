@@ -216,4 +216,5 @@ sign-off gives ``drc`` three KLayout processes of 2, 2 and 1 threads, and the ru
 core-hours, which 8 cores do not finish in r12's 28 minutes. The configuration did not change,
 so the added work lies outside the project, in the sign-off command's checks (the ``lock``
 check had 2 items in r08 and 3 in r18, one sign that the command or its lock changed). A run of
-``kpd`` with more cores, to see whether it returns near r12's time, is the next step.
+``kpd`` at ``-j 14`` (r21) took 48 minutes: ``drc`` starts about 25 minutes in with a fixed 2, 2
+and 1 threads and decides the end.

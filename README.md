@@ -224,10 +224,11 @@ Release 2.1 leaves these open:
   on a clean clone has not run, so 2.1 is not released and 2.0 stays the release. Its `record`
   rows are committed (runs/signoff.csv), as the release run needs.
 - **Sign-off time.** r18's sign-offs took about twice r12's with the same inputs. A check run
-  alone takes r08's time, and the cores are as fast as before, so the time goes to concurrency
-  inside a whole run at `-j 8` (5.8 core-hours for the frozen block); the added work lies in the
-  sign-off command, outside the project (runs/r19). Whether more cores bring the runs back near
-  r12's time was not measured, so the release run is budgeted at about 4.5 hours.
+  alone takes r08's time, and the cores are as fast as before (runs/r19). At `-j 14` the frozen
+  block's sign-off took 48 minutes against 53 in r18: the command starts `drc` about 25 minutes
+  into a run and gives it 2, 2 and 1 threads whatever `-j` says, so `drc` decides the end
+  (runs/r21). The cause lies in the sign-off command, outside the project, and the release run
+  stays at `-j 8` with a budget of about 4.5 hours.
 - **Equivalence.** The three steps of `make irq_fix_equiv` pass, but the middle one (the new
   synthesis against 2.0's synthesis netlist with the change) holds only from a reset of both
   domains, and the straight proof of the patched RTL against that netlist stays undecided (128
