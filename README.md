@@ -203,7 +203,7 @@ newest release, 2.1. 1.1, 2.0 and the trial are held to the runs that signed the
 their views to r13's and r18's hashes and the trial's DEF to r12's and r18's (`make
 check_trial_def`); their whole sign-offs stay targets of their own (`make spares_signoff_run`,
 `make gated_signoff_run`, `make metal_fix_signoff`), for when their inputs change. This keeps the
-run near four hours at the present pace of the sign-off (runs/r19). It then runs every own
+run to about four and a half hours at the present pace of the sign-off (runs/r19, r21). It then runs every own
 check and writes the worst paths and clock insertion delays of each run (`make timing_summary`)
 and the power by group of 2.1 (`make power_groups`). It took 127 minutes in r12 with three
 sign-offs and 5 hours 43 minutes in r18 with four; the machine must run nothing else, since two
