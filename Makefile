@@ -32,6 +32,24 @@ help:
 ci:
 	scripts/ci.sh
 
+# CI's clone grows to about 25 GB (runs/r21, r22). The check fails when the disk
+# holding the build folder has less than CI_DISK_GB free, so that a full
+# disk shows as that and not as a failed step further on.
+CI_DISK_GB ?= 30
+
+.PHONY: check_disk_space test_check_disk_space
+
+check_disk_space:
+	@mkdir -p build
+	@free=$$(df --output=avail -B1G build/ | tail -n 1 | tr -d ' '); \
+		case $$free in ''|*[!0-9]*) echo "FAIL  could not read the free space of build/ ($$free)"; exit 1;; esac; \
+		if [ $$free -ge $(CI_DISK_GB) ]; then echo "PASS  $$free GB free under build/, at least $(CI_DISK_GB) needed"; \
+		else echo "FAIL  $$free GB free under build/, at least $(CI_DISK_GB) needed"; exit 1; fi
+
+test_check_disk_space:
+	! $(MAKE) --no-print-directory check_disk_space CI_DISK_GB=1000000 > build/disk_space_bad.log 2>&1
+	grep '^FAIL  .* GB free under build/, at least 1000000 needed' build/disk_space_bad.log
+
 # reference model and generated cases
 model-test:
 	$(PYTHON) -m pytest -q model

@@ -230,8 +230,17 @@ same corner. Area is standard-cell area without macros.
      -
      -
      -
+   * - r22
+     - CI at the landing of fec15e8 (24 GB free, the clone needs about 25)
+     - 85 passed, 1 failed: no space left on the disk
+     -
+     -
+     -
+     -
+     -
+     -
 
-Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``, ``r10_release.rst``, ``r11_spares_decap.rst``, ``r12_release_1_1.rst``, ``r13_release_1_1_reference.rst``, ``r14_gated_trials.rst``, ``r15_gated_signoff.rst``, ``r16_ci_lanes.rst``, ``r17_gated_signoff_pass.rst``, ``r18_release_2_0.rst``, ``r19_irq_fix_stage.rst``, ``r20_irq_fix_signoff_pass.rst``, ``r21_ci_2_1.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``, ``r10_release.rst``, ``r11_spares_decap.rst``, ``r12_release_1_1.rst``, ``r13_release_1_1_reference.rst``, ``r14_gated_trials.rst``, ``r15_gated_signoff.rst``, ``r16_ci_lanes.rst``, ``r17_gated_signoff_pass.rst``, ``r18_release_2_0.rst``, ``r19_irq_fix_stage.rst``, ``r20_irq_fix_signoff_pass.rst``, ``r21_ci_2_1.rst``, ``r22_ci_disk.rst``.
 ``r10_views_kpd.tsv`` and ``r10_views_kpd_eco.tsv`` hold the hashes of r10's two view sets,
 written by ``scripts/compare_views.py``, which ``make check_release_1_0`` compares later builds
 with, ``r13_views_kpd_spares.tsv`` those of set 1.1 for ``make check_release_1_1``, and

@@ -71,7 +71,7 @@ layout_checks=placement,macros,grid,routing,slack,sdc,constrained,exceptions,cro
 gated_layout_checks=frozen,placement,macros,grid,slack,sdc,constrained,exceptions,crossings,structure
 
 # Every step, in the order of a serial run
-all_steps="model cases platform function synth place route views views_bad route_trial route_trial_bad early
+all_steps="disk disk_bad model cases platform function synth place route views views_bad route_trial route_trial_bad early
   floorplan floorplan_bad utilization utilization_bad hold_share hold_share_bad xstate xstate_bad directed
   test_directed scan scan_bad equiv layout eco eco_kit eco_kit_bad eco_cells eco_cells_bad eco_macros
   eco_macros_bad eco_hold_share eco_hold_share_bad eco_scan eco_scan_bad eco_views eco_views_bad eco_equiv
@@ -85,6 +85,8 @@ all_steps="model cases platform function synth place route views views_bad route
 
 run_step() {
   case $1 in
+    disk)            step disk make check_disk_space ;;
+    disk_bad)        step disk_bad make test_check_disk_space ;;
     model)           step model python3 -m pytest -q model ;;
     cases)           step cases make check-cases ;;
     platform)        step platform make eco_platform ;;
@@ -196,8 +198,8 @@ if [ -n "${CI_CHECKS:-}" ]; then
   for name in $steps; do run_step "$name"; done
 else
   steps=$all_steps
-  # The ECO's platform comes first, since both the ECO and 2.0 build on it.
-  lane "" model cases platform
+  # The free disk space comes first, then the ECO's platform, since both the ECO and 2.0 build on it.
+  lane "" disk disk_bad model cases platform
   lane "" function &
   function_lane=$!
   (
