@@ -142,7 +142,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's tests, checks that the generated cases are current, runs the sign-off
+It first checks that the disk under `build/` has at least 30 GB free (`make check_disk_space`;
+CI's clone grows to about 25 GB, and the landing CI of fec15e8 ran out of disk, runs/r22). It
+then runs the model's tests, checks that the generated cases are current, runs the sign-off
 command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesizes, places and
 routes the full design, streams its GDS, writes and reads back the hand-off views, routes the
 abstract in a small top (`make route_trial`), runs `signoff run --early` on the placed DEF, then
