@@ -272,13 +272,15 @@ IRQ_FIX_LAYOUT_OUT ?= build/signoff/kpd_irq_fix-layout
 
 .PHONY: irq_fix_signoff_run irq_fix_layout
 
-irq_fix_signoff_run:
+# The configuration names the patched RTL copy and the synthesis netlist
+# with the change (design_irq_fix.json), so both are built first.
+irq_fix_signoff_run: $(IRQ_FIX_RTL_STAMP) $(IRQ_FIX_SYNTH_NETLIST)
 	mkdir -p $(dir $(KPD_ROOT)/$(IRQ_FIX_SIGNOFF_OUT))
 	cd $(KPD_ROOT) && signoff run signoff/kpd_irq_fix.toml $(IRQ_FIX_SIGNOFF_VARS) \
 		-j $(SIGNOFF_THREADS) $(SIGNOFF_RELEASE) --out $(IRQ_FIX_SIGNOFF_OUT) > $(IRQ_FIX_SIGNOFF_OUT).log 2>&1; \
 		status=$$?; tail -n 45 $(IRQ_FIX_SIGNOFF_OUT).log; exit $$status
 
-irq_fix_layout:
+irq_fix_layout: $(IRQ_FIX_RTL_STAMP) $(IRQ_FIX_SYNTH_NETLIST)
 	cd $(KPD_ROOT) && signoff run signoff/kpd_irq_fix.toml $(IRQ_FIX_SIGNOFF_VARS) \
 		-j $(SIGNOFF_THREADS) --only $(IRQ_FIX_LAYOUT_CHECKS) --out $(IRQ_FIX_LAYOUT_OUT)
 

@@ -8,7 +8,7 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/kpd
 SIGNOFF_RELEASE ?= --release
 SIGNOFF_STAGES = synth place cts global_route route gds views eco_platform eco eco_gds views_eco \
-	spares spares_gds views_spares metal_fix gated_route gated_gds views_gated irq_fix irq_fix_gds views_irq_fix
+	spares spares_gds views_spares metal_fix gated_route gated_gds views_gated irq_fix irq_fix_gds views_irq_fix irq_fix_rtl irq_fix_synth
 
 # The release run signs off the frozen block and its ECO, which the
 # specification's sign-off names, and the newest release. 1.1, 2.0 and the
