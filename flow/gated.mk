@@ -235,7 +235,8 @@ POWER_NETLIST ?= $(POWER_RUN)/layout/final.v
 
 power_groups:
 	cd $(KPD_ROOT) && python3 scripts/power_groups.py --run $(POWER_RUN) --netlist $(POWER_NETLIST) \
-		--gates $(POWER_RUN).gates.tsv | tee $(POWER_RUN).groups.md
+		--gates $(POWER_RUN).gates.tsv > $(POWER_RUN).groups.md; \
+		status=$$?; cat $(POWER_RUN).groups.md; exit $$status
 
 test_power_groups:
 	rm -rf $(GATED_BUILD)/bad/power && mkdir -p $(GATED_BUILD)/bad/power/activity

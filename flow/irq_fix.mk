@@ -293,7 +293,8 @@ IRQ_FIX_MASKS = $(PYTHON_EXE) $(KPD_ROOT)/scripts/compare_gds_layers.py --thread
 
 irq_fix_masks: $(IRQ_FIX_GDS)
 	$(IRQ_FIX_MASKS) --before $(GATED_GDS) --after $(IRQ_FIX_GDS) --report $(IRQ_FIX_REPORTS)/masks.tsv \
-		| tee $(IRQ_FIX_REPORTS)/masks.txt
+		> $(IRQ_FIX_REPORTS)/masks.txt; \
+		status=$$?; cat $(IRQ_FIX_REPORTS)/masks.txt; exit $$status
 
 test_irq_fix_masks: $(IRQ_FIX_GDS)
 	mkdir -p $(IRQ_FIX_BAD_DIR)
