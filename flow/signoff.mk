@@ -23,7 +23,7 @@ SIGNOFF_CHECKS = check_floorplan check_utilization check_hold_share check_views 
 	check_gated_macros check_gated_cells check_gated_hold_share check_gated_spares check_gated_spare_clocks \
 	check_views_gated check_release_2_0 gated_route_trial gated_scan test_gated_gate_pins gated_equiv \
 	irq_fix_compare irq_fix_equiv irq_fix_scan check_views_irq_fix check_irq_fix_scan_order check_irq_fix_abstract \
-	irq_fix_masks directed_irq_fix directed_irq_fix_netlist \
+	irq_fix_masks directed_irq_fix directed_irq_fix_netlist check_release_2_1 \
 	power_groups test_power_groups timing_summary
 
 # The sign-off reads the layout from its variable, so it follows FLOW_BUILD.
@@ -115,6 +115,25 @@ test_check_release_2_0:
 		> $(VIEWS_GATED_BAD_DIR)/release/check.log; \
 		status=$$?; tail -1 $(VIEWS_GATED_BAD_DIR)/release/check.log; \
 		test $$status -eq 1 && grep -q '^FAIL  kpd_func.sdc:' $(VIEWS_GATED_BAD_DIR)/release/check.log
+
+# Set 2.1 stays as it was: its views, rebuilt, must hash as in run r23, the
+# make signoff that rebuilt it on a clean clone and whose database r24 signed
+# off with --release. The check must fail on a copy of the set with one line
+# added to its scan order.
+.PHONY: check_release_2_1 test_check_release_2_1
+
+check_release_2_1:
+	$(RELEASE_1_0_CHECK) --dir $(VIEWS_IRQ_FIX_DIR) --reference $(SIGNOFF_ROOT)/runs/r23_views_kpd_irq_fix.tsv
+
+test_check_release_2_1:
+	rm -rf $(VIEWS_IRQ_FIX_BAD_DIR)/release
+	$(call views_bad_copy,$(VIEWS_IRQ_FIX_DIR),$(VIEWS_IRQ_FIX_BAD_DIR)/release)
+	rm $(VIEWS_IRQ_FIX_BAD_DIR)/release/kpd_scan.tsv
+	{ cat $(VIEWS_IRQ_FIX_DIR)/kpd_scan.tsv; printf '15\t445\tspare_c999_g00\tclknet_leaf_35_pclk\t0\n'; } > $(VIEWS_IRQ_FIX_BAD_DIR)/release/kpd_scan.tsv
+	$(RELEASE_1_0_CHECK) --dir $(VIEWS_IRQ_FIX_BAD_DIR)/release --reference $(SIGNOFF_ROOT)/runs/r23_views_kpd_irq_fix.tsv \
+		> $(VIEWS_IRQ_FIX_BAD_DIR)/release/check.log; \
+		status=$$?; tail -1 $(VIEWS_IRQ_FIX_BAD_DIR)/release/check.log; \
+		test $$status -eq 1 && grep -q '^FAIL  kpd_scan.tsv:' $(VIEWS_IRQ_FIX_BAD_DIR)/release/check.log
 
 # The metal-only trial was never signed off with --release, so its DEF is
 # held to the hash that r12 and r18 gave. The check must fail on a copy with

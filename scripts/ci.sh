@@ -80,7 +80,7 @@ all_steps="disk disk_bad model cases platform function synth place route views v
   gated_spares gated_spare_clocks gated_views gated_views_bad release_2_0 release_2_0_bad gated_route_trial gated_route_trial_bad
   gated_scan gated_gate_pins gated_equiv gated_equiv_bad gated_macros gated_macros_bad gated_spare_clocks_bad gated_layout
   directed_irq_fix test_directed_irq_fix irq_fix irq_fix_drivers_bad irq_fix_equiv irq_fix_equiv_bad irq_fix_scan
-  irq_fix_views irq_fix_views_bad irq_fix_abstract irq_fix_abstract_bad irq_fix_masks irq_fix_masks_bad
+  irq_fix_views irq_fix_views_bad release_2_1 release_2_1_bad irq_fix_abstract irq_fix_abstract_bad irq_fix_masks irq_fix_masks_bad
   irq_fix_directed_netlist irq_fix_layout"
 
 run_step() {
@@ -169,6 +169,8 @@ run_step() {
     irq_fix_scan)    step irq_fix_scan make irq_fix_scan ;;
     irq_fix_views)   step irq_fix_views make views_irq_fix check_views_irq_fix check_irq_fix_scan_order ;;
     irq_fix_views_bad) step irq_fix_views_bad make test_check_views_irq_fix test_check_irq_fix_scan_order ;;
+    release_2_1)     step release_2_1 make check_release_2_1 ;;
+    release_2_1_bad) step release_2_1_bad make test_check_release_2_1 ;;
     irq_fix_abstract) step irq_fix_abstract make check_irq_fix_abstract ;;
     irq_fix_abstract_bad) step irq_fix_abstract_bad make test_check_irq_fix_abstract ;;
     irq_fix_masks)   step irq_fix_masks make irq_fix_masks IRQ_FIX_THREADS=4 ;;
@@ -225,7 +227,10 @@ else
     lane "" gated gated_cells gated_hold_share gated_spares gated_spare_clocks gated_views gated_views_bad \
       release_2_0 release_2_0_bad gated_route_trial gated_route_trial_bad gated_scan gated_gate_pins gated_equiv gated_equiv_bad
     lane "gated spares" gated_macros gated_macros_bad gated_spare_clocks_bad gated_layout
-    lane "gated irq_fix" irq_fix_layout
+    # 2.1's layout checks read the synthesis netlist with the change, which
+    # the equivalence step builds; waiting for it keeps two lanes from
+    # building it at once.
+    lane "gated irq_fix irq_fix_equiv" irq_fix_layout
   ) &
   gated_lane=$!
   (
@@ -233,7 +238,7 @@ else
     lane irq_fix irq_fix_masks &
     lane irq_fix irq_fix_masks_bad &
     lane irq_fix irq_fix_drivers_bad irq_fix_equiv irq_fix_equiv_bad irq_fix_scan irq_fix_directed_netlist
-    lane "irq_fix gated_views" irq_fix_views irq_fix_views_bad irq_fix_abstract irq_fix_abstract_bad
+    lane "irq_fix gated_views" irq_fix_views irq_fix_views_bad release_2_1 release_2_1_bad irq_fix_abstract irq_fix_abstract_bad
     wait
   ) &
   irq_fix_lane=$!
