@@ -239,13 +239,32 @@ same corner. Area is standard-cell area without macros.
      -
      -
      -
+   * - r23
+     - release run of 2.1: ``make signoff`` on a clean clone of fec15e8; ``kpd`` and ``kpd_eco`` pass with ``--release``, 2.1's sign-off fails (its RTL copy and synthesis netlist not built)
+     - ``make signoff``, exit 2 in 4 h 34 min
+     - +0.674
+     -
+     - +0.048
+     -
+     - 0
+     - 2.294
+   * - r24
+     - release 2.1: ``signoff run --release`` on r23's database after the fix
+     - SIGNOFF PASS, 31 passed, 77 min
+     - +0.674
+     -
+     - +0.048
+     -
+     - 0
+     - 2.294
 
-Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``, ``r10_release.rst``, ``r11_spares_decap.rst``, ``r12_release_1_1.rst``, ``r13_release_1_1_reference.rst``, ``r14_gated_trials.rst``, ``r15_gated_signoff.rst``, ``r16_ci_lanes.rst``, ``r17_gated_signoff_pass.rst``, ``r18_release_2_0.rst``, ``r19_irq_fix_stage.rst``, ``r20_irq_fix_signoff_pass.rst``, ``r21_ci_2_1.rst``, ``r22_ci_disk.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``, ``r10_release.rst``, ``r11_spares_decap.rst``, ``r12_release_1_1.rst``, ``r13_release_1_1_reference.rst``, ``r14_gated_trials.rst``, ``r15_gated_signoff.rst``, ``r16_ci_lanes.rst``, ``r17_gated_signoff_pass.rst``, ``r18_release_2_0.rst``, ``r19_irq_fix_stage.rst``, ``r20_irq_fix_signoff_pass.rst``, ``r21_ci_2_1.rst``, ``r22_ci_disk.rst``, ``r23_release_run_2_1.rst``, ``r24_irq_fix_release_signoff.rst``.
 ``r10_views_kpd.tsv`` and ``r10_views_kpd_eco.tsv`` hold the hashes of r10's two view sets,
 written by ``scripts/compare_views.py``, which ``make check_release_1_0`` compares later builds
 with, ``r13_views_kpd_spares.tsv`` those of set 1.1 for ``make check_release_1_1``, and
 ``r18_views_kpd_gated.tsv`` those of set 2.0, from the release run r18, for ``make
-check_release_2_0``.
+check_release_2_0``, and ``r23_views_kpd_irq_fix.tsv`` those of set 2.1, from r23, for ``make
+check_release_2_1``.
 
 ``signoff.csv`` is written by ``signoff run signoff/kpd.toml --record`` (rows ``kpd``, r07) and
 ``signoff run signoff/kpd_eco.toml --record`` (rows ``kpd_eco``, from the ECO database of r09),
