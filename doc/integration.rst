@@ -546,8 +546,12 @@ netlist. Timing and power from the whole sign-off r20, beside 2.0's r17:
      - 7,269,259 um
      - 7,270,981 um
 
-Set 2.1 has not yet been built and signed off by a release run, so it has no released hashes, and
-2.0 stays the set for tape-out until it has.
+The release run r23 (``make signoff`` on a clean clone) rebuilt set 2.1 with the same 14 views
+as the working build, and ``runs/r23_views_kpd_irq_fix.tsv`` holds their hashes (``make
+check_release_2_1``). Its own sign-off of 2.1 failed for want of inputs that ``make signoff`` did
+not build; with that fixed, the sign-off with ``--release`` on r23's database passed (31 checks,
+r24). ``make signoff`` must still end whole on the fixed commit before 2.1 is released, and 2.0
+stays the set for tape-out until it has.
 
 A driver for 2.0 and 2.1
 ------------------------

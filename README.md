@@ -34,7 +34,7 @@ chip.
 
 <img src="doc/images/kpd_floorplan_2_0.png" width="560" alt="kpd floorplan, release 2.0: macros, cells by unit, spare clusters">
 
-**Release 2.1, signed off in a whole run, not yet released.** Release 2.1 is 2.0 with one change
+**Release 2.1, signed off with `--release`, not yet released.** Release 2.1 is 2.0 with one change
 of function, made in metal only: `COMMIT_DONE`, `SNAP_DONE` and `irq` come at the first `pclk`
 edge at which the matching busy bit reads 0, so a driver may write the next configuration from
 its interrupt handler (review finding 24). The RTL change is a patch, `eco/irq_fix.patch`, that
@@ -42,8 +42,14 @@ make applies to a copy of `rtl/`; ten spare cells of 2.0 carry it (`make irq_fix
 `eco/irq_fix.tsv`), and only Metal2 to Metal5 and Via1 to Via4 differ from 2.0's GDS. Its whole
 sign-off with `--record` and the kit's extra DRC rules gave **SIGNOFF PASS kpd_irq_fix: 30
 passed** (runs/r20), with 2.0's figures: power 216.2 mW, setup +0.674 ns, hold +0.048 ns (fast),
-the abstract equal to 2.0's byte for byte, chain 15 two flops longer. The `--release` run inside
-`make signoff` has not run yet, so **2.0 remains the current release**. `doc/plan.rst` ("Done
+the abstract equal to 2.0's byte for byte, chain 15 two flops longer. The release run r23, `make
+signoff` on a clean clone of commit fec15e8, rebuilt every layout to its earlier DEF, passed `kpd`
+(30) and `kpd_eco` (31) with `--release` and all own checks but one, in 4 h 34 min; but 2.1's
+sign-off found neither the patched RTL copy nor 2.1's synthesis netlist, which `make signoff` did
+not build, and failed. With that fixed (commit 71d86a3), `signoff run --release` on r23's database
+gave **SIGNOFF PASS kpd_irq_fix: 31 passed** (runs/r24). `make signoff` has not yet ended with
+status 0 on a commit that holds the fix, so **2.0 remains the current release**; set 2.1 is held
+to r23's hashes (`make check_release_2_1`, `runs/r23_views_kpd_irq_fix.tsv`). `doc/plan.rst` ("Done
 interrupts") gives the plan, `doc/integration.rst` what changes for the chip, and runs/r19 the
 stage and its checks.
 
@@ -102,7 +108,7 @@ the same figures in every column.
 | Scan chains (`make scan`, `make eco_scan`) | 16, every chain flushes | 16 chains, 16,794 flops | the same | the same, spare flops off the chains (`make spares_scan`) | 16 chains, 16,794 flops, restitched, through the gates (`make gated_scan`) | 16 chains, 16,796 flops, the two wait flops on chain 15 (`make irq_fix_scan`) |
 | Equivalence with the RTL (`make equiv`, `make eco_equiv`) | equivalent | equivalent | equivalent | equivalent (sign-off `equiv`, `rtl`) | equivalent in two steps (`make gated_equiv`; sign-off `equiv`, `rtl`) | equivalent in three steps (`make irq_fix_equiv`; sign-off `equiv`, `rtl`) |
 | Hand-off views read back (`make check_views`, `make check_views_eco`) | every check passes | pass | pass | pass (`make check_views_spares`) | pass (`make check_views_gated`) | pass (`make check_views_irq_fix`), abstract equal to 2.0's |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (r08, and r10 and r18 with `--release`) | SIGNOFF PASS, 31 passed (r09, and r10 and r18 with `--release`) | SIGNOFF PASS, 30 passed (r11), and 31 with `--release` (r12, r18) | SIGNOFF PASS, 30 passed (r17), and 31 passed with `--release` (r18) | SIGNOFF PASS, 30 passed (r20); `--release` not yet run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (r08, and r10 and r18 with `--release`) | SIGNOFF PASS, 31 passed (r09, and r10 and r18 with `--release`) | SIGNOFF PASS, 30 passed (r11), and 31 with `--release` (r12, r18) | SIGNOFF PASS, 30 passed (r17), and 31 passed with `--release` (r18) | SIGNOFF PASS, 30 passed (r20), and 31 passed with `--release` (r24) |
 | Spare clusters, reach (`make check_spares`) | every logic cell within 150 um | | | 121 clusters, 146.8 um, 1.15% of cell area | 118 clusters, 147.7 um, 1.17% of cell area | 118 clusters, 10 spares taken (clusters 044 and 045) |
 | Decap (`make check_spares`) | planned in `doc/plan.rst` | none | none | 71,803 cells, 2,227 pF | 81,676 cells, 2,605 pF | 2.0's |
 | Metal-only trial on a copy (`--only frozen,routing,antenna,slack,equiv`) | pass, base layers unchanged | | | pass, 15 nets rerouted | | the change itself: pass, 33 nets rerouted (`frozen`, `routing`, `antenna`, `slack`, `equiv` in r20) |
@@ -162,7 +168,7 @@ routing trial on its abstract, scan shift,
 equivalence, and the floorplan hook's
 stop on a gate's tied or open test pin (`make test_gated_gate_pins`). It builds release 2.1 on the
 2.0 database (`make irq_fix irq_fix_gds`) and runs its checks: the stage's stop on a wrong leaf
-or reset, the three-step equivalence, scan shift, the view set with its scan order, the abstract
+or reset, the three-step equivalence, scan shift, the view set with its scan order, the hashes of set 2.1 against r23's (`make check_release_2_1`), the abstract
 against 2.0's, the masks that differ from 2.0, the directed groups on the patched RTL, on the
 frozen RTL (which must fail) and on the 2.1 layout netlist. The sign-off's layout
 checks run on the frozen block (placement, macros, grid, routing, slack, constraints,
@@ -205,7 +211,8 @@ newest release, 2.1. 1.1, 2.0 and the trial are held to the runs that signed the
 their views to r13's and r18's hashes and the trial's DEF to r12's and r18's (`make
 check_trial_def`); their whole sign-offs stay targets of their own (`make spares_signoff_run`,
 `make gated_signoff_run`, `make metal_fix_signoff`), for when their inputs change. This keeps the
-run to about four and a half hours at the present pace of the sign-off (runs/r19, r21). It then runs every own
+run to about four and a half hours at the present pace of the sign-off (runs/r19, r21; r23 took
+4 h 34 min). It then runs every own
 check and writes the worst paths and clock insertion delays of each run (`make timing_summary`)
 and the power by group of 2.1 (`make power_groups`). It took 127 minutes in r12 with three
 sign-offs and 5 hours 43 minutes in r18 with four; the machine must run nothing else, since two
@@ -222,15 +229,18 @@ hand-off SDC was checked at the slow corner only.
 
 Release 2.1 leaves these open:
 
-- **The release run.** 2.1 passed its whole sign-off (r20), but `make signoff` with `--release`
-  on a clean clone has not run, so 2.1 is not released and 2.0 stays the release. Its `record`
-  rows are committed (runs/signoff.csv), as the release run needs.
+- **The release run.** r23 (`make signoff` on a clean clone of fec15e8) failed on 2.1's
+  sign-off, whose inputs it did not build (runs/r23), and its power table passed on a missing
+  report through a pipe. Both are fixed (71d86a3, a75dd26), and 2.1's `--release` sign-off on
+  r23's database passed (31 passed, r24), but `make signoff` must run again, whole, on a commit
+  with the fixes before 2.1 is released. Until then 2.0 stays the release.
 - **Sign-off time.** r18's sign-offs took about twice r12's with the same inputs. A check run
   alone takes r08's time, and the cores are as fast as before (runs/r19). At `-j 14` the frozen
   block's sign-off took 48 minutes against 53 in r18: the command starts `drc` about 25 minutes
   into a run and gives it 2, 2 and 1 threads whatever `-j` says, so `drc` decides the end
   (runs/r21). The cause lies in the sign-off command, outside the project, and the release run
-  stays at `-j 8` with a budget of about 4.5 hours.
+  stays at `-j 8` with a budget of about 4.5 hours. In r23 `kpd` took 68 minutes and `kpd_eco`
+  71 (r18: 53 and 62) with the same inputs, and the whole target 4 h 34 min.
 - **Equivalence.** The three steps of `make irq_fix_equiv` pass, but the middle one (the new
   synthesis against 2.0's synthesis netlist with the change) holds only from a reset of both
   domains, and the straight proof of the patched RTL against that netlist stays undecided (128
