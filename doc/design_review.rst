@@ -410,7 +410,9 @@ this release, and each is answered here:
      - The cause of r18's longer sign-offs is looked for first, and the release run signs off
        the frozen block, its ECO and 2.1 with ``--release``; 1.1, 2.0 and the trial are held to
        their released hashes.
-     - the record of the release run, with the time of each part
+     - the record of the release run, with the time of each part: ``runs/r23_release_run_2_1.rst``
+       (4 h 34 min; 2.1's sign-off failed for inputs the target did not build, fixed and
+       signed off in r24); a whole ``make signoff`` on the fixed commit is still to run
    * - 46
      - The 1.1 procedure would give a spare flop the reset of an unreset or gated register, or
        stop.
@@ -423,4 +425,5 @@ this release, and each is answered here:
        ``runs/signoff.csv``.
      - The whole run with the kit's extra DRC rules is made with ``--record``, and its rows are
        committed before the ``--release`` run.
-     - the whole run's record, then ``make signoff``
+     - the whole run's record (r20), then the ``--release`` run r24, whose ``record`` check
+       passed 20 of 20 items against those rows
