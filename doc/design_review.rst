@@ -225,9 +225,10 @@ first four are answered in the documents and in a directed simulation of the pro
      - A comment in ``rtl/kpd_cfg_cdc.sv`` says that a commit withdrawn by ``presetn`` can still
        be taken within two ``clk`` cycles. It is four to five: two synchronizer flops and the
        scheduler's two request flops.
-     - ``rtl/`` is frozen, so the comment stays. ``doc/plan.rst`` ("Resets") and the interface's
-       reset table give four ``clk`` edges, with the staging copy loading at the fifth (31 to
-       39 ns after the assertion).
+     - The two comment lines are corrected in place, so every line of the file stays where it
+       is and nothing that synthesis derives from the source moves. ``doc/plan.rst`` ("Resets")
+       and the interface's reset table give four ``clk`` edges, with the staging copy loading at
+       the fifth (31 to 39 ns after the assertion).
      - a throwaway simulation of the request flags; no test in CI
    * - 26
      - ``FRAME_ERR`` is provoked only by a stray ``pix_tuser`` on beat 5. A frame whose first

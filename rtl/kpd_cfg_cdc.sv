@@ -17,8 +17,8 @@
 // presetn, commit. The request clears and the pclk acknowledge and busy synchronizers reset to 1,
 // so COMMIT_BUSY reads 1 until both show the core idle. A commit that the core had taken keeps
 // its busy level until the merger has loaded, and no COMMIT_DONE follows because we raise the
-// acknowledge only while the synchronized request is still set. A commit not yet taken is never
-// taken, since the core sees the request low within two clk cycles. The shadow keeps its values.
+// acknowledge only while the synchronized request is still set. A commit not yet taken is withdrawn
+// unless a frame starts by the fourth clk edge after the assertion. The shadow keeps its values.
 //
 // rst_n, snapshot. The clk side returns to idle and the held register keeps its contents. A
 // request still set in pclk is taken again after the release, with the counters as they are
