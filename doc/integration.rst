@@ -179,11 +179,12 @@ What the block leaves to the chip
   timing: the timing models carry no clock-crossing exceptions and nearly equal early and late
   tables.
 * Its clock tree's balance against the insertion delays above.
-* The register driver's handling of two short busy windows. A transfer started at once after
-  ``presetn`` reads ``CTRL`` as 0x3, and after ``COMMIT_DONE`` (or ``irq``) ``COMMIT_BUSY`` stays 1
-  for two or three more ``pclk`` cycles. A shadow write or commit in either window is refused
-  with ``PSLVERR`` and changes nothing, so the driver reads ``CTRL`` until the busy bit is 0
-  before it writes, or retries a refused write (``doc/interface.rst``).
+* The register driver's handling of short busy windows. A transfer started at once after
+  ``presetn`` reads ``CTRL`` as 0x3. On 2.0 and earlier, ``COMMIT_BUSY`` also stays 1 for two or
+  three more ``pclk`` cycles after ``COMMIT_DONE`` (or ``irq``). A shadow write or commit in such
+  a window is refused with ``PSLVERR`` and changes nothing, so the driver reads ``CTRL`` until
+  the busy bit is 0 before it writes, or retries a refused write (``doc/interface.rst``). "A
+  driver for 2.0 and 2.1" below gives one driver for both releases.
 
 Views
 =====

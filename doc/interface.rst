@@ -147,11 +147,12 @@ Pixel stream
 ============
 
 A beat is transferred when ``pix_tvalid`` and ``pix_tready`` are both 1 at a rising edge of
-``clk``. ``pix_tready`` is 0 while the core is in reset and for two edges after, and otherwise
-falls only when the ingress has no room, which happens when both tile buffers are taken and the
-word FIFO is full. The stream is a sequence of frames, a frame a sequence of tiles and a tile
-2,048 beats. ``pix_tlast`` and ``pix_tuser`` are checked against the count and set ``TILE_ERR``
-and ``FRAME_ERR`` when they differ, and the beats are used as counted.
+``clk``. ``pix_tready`` is 0 from the assertion of ``rst_n`` until the third ``clk`` edge after
+its release, so the first beat can be transferred at the fourth edge. Otherwise it falls only
+when the ingress has no room, which happens when both tile buffers are taken and the word FIFO
+is full. The stream is a sequence of frames, a frame a sequence of tiles and a tile 2,048
+beats. ``pix_tlast`` and ``pix_tuser`` are checked against the count and set ``TILE_ERR`` and
+``FRAME_ERR`` when they differ, and the beats are used as counted.
 
 Keypoint stream
 ===============
@@ -160,8 +161,8 @@ Keypoint stream
 ``kp_tlast`` are stable meanwhile. Records leave in this order: the tiles in the order they
 arrived, and in each tile the keypoints in increasing frame ``y``, then ``x``, then layer. Band
 entries from the tile above are merged into that order. A frame's end-of-frame record follows
-its last keypoint, even when the frame has none. ``kp_tvalid`` is 0 while the core is in reset,
-and a record that was waiting is lost.
+its last keypoint, even when the frame has none. ``kp_tvalid`` is 0 from the assertion of
+``rst_n``, and a record that was waiting is lost.
 
 Registers
 =========
@@ -285,6 +286,7 @@ Responses
 ---------
 
 ``apb_pslverr`` is 1, and the transfer has no effect, in these cases. A read never changes state.
+A transfer that meets ``presetn`` is the exception (the last row of "Requests that meet").
 
 * An address that the table does not list (the read returns 0).
 * A write to ``ID`` or to a snapshot register.
@@ -326,7 +328,11 @@ Where two requests meet on one register, resource or word, the outcome is fixed 
    * - Commit and snapshot in one ``CTRL`` write
      - both start, each on its own handshake
    * - Commit pending while frames of octave 1 or higher start
-     - they keep their settings. The first octave-0 frame to start takes the commit in every unit
+     - they keep their settings. The first octave-0 frame to start takes the commit in every unit.
+       A frame starts when the scheduler begins to read out its first tile, at the sixth ``clk``
+       edge after the last beat of that tile at the earliest, and later while the previous tile
+       is still being read out. So a commit written while the first tile of a frame is still
+       arriving is taken by that frame
    * - Equal frame x, y and layer at the queue head and the band head
      - one record, the queue's, is sent and the band entry is dropped
    * - Band store full when a band candidate arrives
@@ -365,4 +371,7 @@ Where two requests meet on one register, resource or word, the outcome is fixed 
      - the acknowledge falls with the reset, the busy bit follows, and the done bit is set. The
        core is then in its reset configuration, as in 2.0
    * - APB transfer during ``presetn``
-     - ``apb_pready`` stays 0 until two ``pclk`` edges after the release
+     - ``apb_pready`` stays 0 until two ``pclk`` edges after the release. A transfer in progress
+       at the assertion of ``presetn``, or started before its release, has no defined outcome: a
+       write may have taken effect whatever its response. The master, which the same reset
+       normally returns to idle, repeats it

@@ -102,8 +102,12 @@ one. Beat ``b`` of a tile (0 to 2,047) holds row ``b / 32`` and columns ``2 (b m
 Framing is by count. The ingress counts beats and the scheduler counts tiles, and neither ever
 re-aligns to the sideband bits. A beat whose ``pix_tlast`` differs from the count sets the sticky
 flag ``TILE_ERR``, and a beat whose ``pix_tuser`` differs from "first beat of a frame" sets
-``FRAME_ERR``. The beats are used as counted in both cases. Software recovers from a framing
-fault with ``rst_n``.
+``FRAME_ERR``. The beats are used as counted in both cases. ``TILE_ERR`` is set when the ingress
+packs the offending beat, at the third ``clk`` edge after the beat is accepted unless the ingress
+is full. ``FRAME_ERR`` is set when the scheduler starts to read out the tile that holds the beat,
+which comes after the tile's last beat, and thousands of cycles later under back-pressure. A
+snapshot taken before then misses the flag, and the next snapshot reports it. Software recovers
+from a framing fault with ``rst_n``.
 
 Ownership
 ---------
@@ -410,9 +414,10 @@ In each cycle the merger takes exactly one of these steps, the first that applie
 9. ``Q`` is an end-of-tile entry: if the tile is the last of its frame, emit an end-of-frame
    record. Pop ``Q``.
 
-The decision is made in one cycle on heads held in registers. The band store is a FIFO in the
-512x32 two-port macro, read ahead into its head register. Its write and read never address the
-same word in one cycle, because the head is read only from words written in earlier cycles.
+The decision is made in one cycle on heads held in registers. The band store is a FIFO of 512
+entries in the 512x32 two-port macro, read ahead into its head register. Its write and read
+never address the same word in one cycle, because the head is read only from words written in
+earlier cycles.
 
 Configuration
 =============
@@ -443,17 +448,18 @@ Commit
    ``pclk``. From then until the commit is done, ``COMMIT_BUSY`` reads 1, and shadow writes and
    further commits are refused with ``PSLVERR``.
 2. The request crosses into ``clk`` through a two-flop synchronizer. The scheduler alone decides,
-   when it starts a frame of octave 0, whether the synchronized request is set while the core's
-   busy level and acknowledge are both 0. If so the frame *takes* the commit: the staging copy in ``clk`` loads the shadow registers in that cycle, the
-   scheduler loads its own settings from it, the core's busy level is set, and the slot carries
-   the commit bit.
+   when it starts a frame of octave 0 (it issues the first slot of the frame's first tile),
+   whether the synchronized request is set while the core's busy level and acknowledge are both
+   0. If so the frame *takes* the commit: the staging copy in ``clk`` loads the shadow registers
+   in that cycle, the scheduler loads its own settings from it, the core's busy level is set,
+   and the slot carries the commit bit.
 3. The commit bit travels with the frame-start slot through the lanes and the compactor into the
    first start-of-tile entry of the frame. Each unit loads its own copy from the staging copy
    when the bit reaches it, stage by stage in pipelined units.
 4. The merger loads at step 1 of the merge. The core then clears its busy level and raises its
-   acknowledge. The acknowledge crosses into ``pclk``, where it clears the request and sets
-   ``COMMIT_DONE`` in ``IRQ_STATUS``. The core drops its acknowledge once it sees the request
-   low.
+   acknowledge. The acknowledge crosses into ``pclk``, where it clears the request, and
+   ``COMMIT_DONE`` in ``IRQ_STATUS`` follows as "Done interrupts" gives for each release. The core
+   drops its acknowledge once it sees the request low.
 
 Frames that start without the request stay on their settings, whatever the state of the
 handshake, so a commit that arrives while frames are in flight is taken by the next octave-0
@@ -470,9 +476,10 @@ Status crosses the other way by a snapshot. A write of 1 to ``CTRL.SNAPSHOT`` wh
 and its sticky flags into a held snapshot register in one cycle, clears the sticky flags (a flag
 set in that same cycle stays set for the next snapshot), and raises its acknowledge. ``pclk``
 copies the held register into ``SNAP_FRAMES``, ``SNAP_KEYPOINTS`` and ``SNAP_FLAGS`` when it sees
-the acknowledge, clears the request and sets ``SNAP_DONE``. The snapshot registers change only
-at that copy, so a read during a snapshot returns the previous snapshot whole. The acknowledge
-synchronizer in ``pclk`` resets to 1, as for the commit.
+the acknowledge, and clears the request. ``SNAP_DONE`` follows as "Done interrupts" gives for
+each release. The snapshot registers change only at that copy, so a read during a snapshot
+returns the previous snapshot whole. The acknowledge synchronizer in ``pclk`` resets to 1, as
+for the commit.
 
 Resets
 ======
@@ -487,12 +494,13 @@ the old level (two periods of that clock) and the first edge that samples the ne
   Every ``clk`` register with a reset returns to it: pipeline valid bits, tile buffer states,
   queue and band store pointers, credit, counters and sticky flags, the commit and snapshot
   handshake levels, and the staging and active configuration copies, which all return to the
-  reset values together. Pixels and records in flight are lost. ``pix_tready`` and
-  ``kp_tvalid`` are 0 from the assertion until two ``clk`` edges after release. The next beat
-  accepted is beat 0 of tile (0, 0) of an octave-0 frame. A commit request still pending in
-  ``pclk`` is taken by the first octave-0 frame after the reset (a commit that was already
-  applied before the reset is then applied again, with the same values). A snapshot request
-  still pending is answered with the counters as they are after the reset.
+  reset values together. Pixels and records in flight are lost. ``kp_tvalid`` is 0 from the
+  assertion, and ``pix_tready`` until the edge that ``doc/interface.rst`` gives under "Pixel
+  stream". The next beat accepted is beat 0 of tile (0, 0) of an octave-0 frame. A commit
+  request still pending in ``pclk`` is taken by the first octave-0 frame after the reset (a
+  commit that was already applied before the reset is then applied again, with the same
+  values). A snapshot request still pending is answered with the counters as they are after
+  the reset.
 
 ``presetn`` alone
   The request flags, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the APB response registers reset. The
@@ -503,9 +511,8 @@ the old level (two periods of that clock) and the first edge that samples the ne
   flops. A frame start up to the fourth ``clk`` edge after the assertion can therefore still
   take it, and the staging copy then loads at the fifth edge, four to five ``clk`` periods
   (31 to 39 ns) after the assertion. Such a commit completes like one taken before the reset,
-  unreported. The comment in ``kpd_cfg_cdc.sv`` that gives two ``clk`` cycles counts the
-  synchronizer only. Shadow writes and commits are refused until the core shows it is
-  idle. ``apb_pready`` is 0 from the assertion until two ``pclk`` edges after release.
+  unreported. Shadow writes and commits are refused until the core shows it is idle.
+  ``apb_pready`` is 0 from the assertion until two ``pclk`` edges after release.
 
 Both together
   Each domain behaves as above. The shadow registers are left as they were, and the active
