@@ -257,8 +257,17 @@ same corner. Area is standard-cell area without macros.
      -
      - 0
      - 2.294
+   * - r25
+     - CI dry run on a clean clone of 554d5f9, after the comment fix in ``kpd_cfg_cdc.sv``
+     - 90 passed, 0 failed in 41 minutes; the views of 1.0, the ECO, 1.1, 2.0 and 2.1 equal their released hashes
+     -
+     -
+     -
+     -
+     -
+     -
 
-Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``, ``r10_release.rst``, ``r11_spares_decap.rst``, ``r12_release_1_1.rst``, ``r13_release_1_1_reference.rst``, ``r14_gated_trials.rst``, ``r15_gated_signoff.rst``, ``r16_ci_lanes.rst``, ``r17_gated_signoff_pass.rst``, ``r18_release_2_0.rst``, ``r19_irq_fix_stage.rst``, ``r20_irq_fix_signoff_pass.rst``, ``r21_ci_2_1.rst``, ``r22_ci_disk.rst``, ``r23_release_run_2_1.rst``, ``r24_irq_fix_release_signoff.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placements.rst``, ``r05_first_route.rst``, ``r06_first_whole_signoff.rst``, ``r07_whole_signoff.rst``, ``r08_signoff_pass.rst``, ``r09_eco_kit_update.rst``, ``r10_release.rst``, ``r11_spares_decap.rst``, ``r12_release_1_1.rst``, ``r13_release_1_1_reference.rst``, ``r14_gated_trials.rst``, ``r15_gated_signoff.rst``, ``r16_ci_lanes.rst``, ``r17_gated_signoff_pass.rst``, ``r18_release_2_0.rst``, ``r19_irq_fix_stage.rst``, ``r20_irq_fix_signoff_pass.rst``, ``r21_ci_2_1.rst``, ``r22_ci_disk.rst``, ``r23_release_run_2_1.rst``, ``r24_irq_fix_release_signoff.rst``, ``r25_ci_comment_fix.rst``.
 ``r10_views_kpd.tsv`` and ``r10_views_kpd_eco.tsv`` hold the hashes of r10's two view sets,
 written by ``scripts/compare_views.py``, which ``make check_release_1_0`` compares later builds
 with, ``r13_views_kpd_spares.tsv`` those of set 1.1 for ``make check_release_1_1``, and
