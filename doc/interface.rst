@@ -275,8 +275,10 @@ software writes all of them before its first commit.
 ``COMMIT_BUSY`` and ``SNAP_BUSY`` come through synchronizers that reset to 1, so that the core
 counts as busy until it shows that it is idle. The register file leaves reset at the second
 ``pclk`` edge after ``presetn`` is released and the synchronizers pass the idle level at the
-fourth. A transfer whose setup cycle ends at the third or fourth edge therefore reads ``CTRL``
-as 0x3, and a shadow write, commit or snapshot in it is refused with ``PSLVERR``. Every transfer
+fourth. A transfer whose setup cycle ends at the first or second edge is held with
+``apb_pready`` at 0 and decided at the third edge, like one whose setup cycle ends there. A
+transfer whose setup cycle ends at the third or fourth edge therefore reads ``CTRL`` as 0x3,
+and a shadow write, commit or snapshot in it is refused with ``PSLVERR``. Every transfer
 takes two cycles, so only the first transfer can fall there, and only when it starts at once.
 From the fifth edge on, ``CTRL`` reads 0 while the core is idle. After ``presetn`` software reads
 ``CTRL`` until it reads 0 before its first shadow write, commit or snapshot (the second read
